@@ -1,0 +1,740 @@
+.. ===========================================================================
+.. plan.rst    Equalizer slice specification
+.. ===========================================================================
+
+=============================
+Equalizer slice specification
+=============================
+
+1 Design
+========
+
+The slice ``cdeq_slice`` removes chromatic dispersion from 512 frequency bins
+of one polarization and tracks the residual dispersion. It is an ASAP7 hard
+macro clocked at 1.0 GHz. Bins arrive from the FFT on the west edge, 8 a cycle
+and one block of 512 bins every 64 cycles. Each bin is multiplied by a
+coefficient of unit magnitude whose phase is quadratic in the bin offset, and
+the equalized bins leave to the IFFT on the east edge exactly 9 cycles later.
+
+The chip holds 64 slices, 32 for each polarization of a 16,384-point
+overlap-save FFT, in four columns of 16 that are joined end to end into one
+chain. A correlator in every slice compares the equalized bins with the error
+of the downstream equalizer. A partial sum of these correlations travels south
+along the chain to the end instance, whose loop filter turns it into a
+residual curvature. The residual travels north again as a token. Every slice
+then rebuilds its coefficients for the new curvature in a shadow bank and
+crossfades to them without a hit.
+
+The slice contains six SRAMs. Two ``fakeram7_64x256`` single-port macros hold
+the active and the shadow coefficient bank. Four ``fakeregfile_128x64`` 1R1W
+macros form the 512-deep delay buffer of the correlator. A register port on
+its own 250 MHz clock sets the curvature, loop gain, error delay, base bin and
+role. The ports and registers are specified in the Equalizer slice interface.
+
+The number of correlator lanes is the parameter ``LANES``. Two lanes are
+planned and 1 to 4 are legal. The value is fixed after the first synthesis so
+that the placed design comes nearest 50,000 cells (section 12.1). Figures in
+this document are for ``LANES`` = 2. The sign-off levels are ``cdeq_slice``
+and the test top ``cdeq_pair`` (section 13).
+
+2 Number formats
+================
+
+The formats below are used throughout. Every signed value is two's
+complement, and ``satN`` clamps a value to the bounds of an N-bit signed
+number.
+
+=====================  =====  ===============================================
+Quantity               Bits   Format
+=====================  =====  ===============================================
+Bin, error component   10     signed integer, -512 to 511
+Coefficient component  10     signed, 511 stands for 1.0
+Curvature              32     signed, unit 2^-40 turn per bin squared
+Phase                  40     unsigned fraction of a turn, wraps
+Table phase ``p``      24     upper 24 bits of the phase, fraction of a turn
+Bin offset ``k``       14     signed, -8,192 to 8,191
+Local offset ``b``     9      unsigned, 0 to 511
+Window accumulator     48     signed, saturating
+Chain sum              32     signed, saturating
+Loop integrator        40     signed, saturating
+Countdown              11     unsigned, clk cycles
+Commit number          4      unsigned, wraps
+=====================  =====  ===============================================
+
+3 Bin path
+==========
+
+3.1 Blocks and cycle index
+--------------------------
+
+A cycle in which ``fft_valid`` is high carries 8 bins. A block start is a
+cycle in which ``fft_valid`` and ``fft_sop`` are both high, and ``fft_sop`` is
+ignored while ``fft_valid`` is low. The cycle index ``i`` (0 to 63) is 0 in a
+block start. In any other valid cycle it is the index of the previous valid
+cycle plus one, modulo 64. Cycles with ``fft_valid`` low do not advance it,
+and a wrap from 63 to 0 without ``fft_sop`` is not a block start. The first
+valid cycle after a compute reset has index 0 whether or not it is a block
+start.
+
+Bin ``j`` (0 to 7) of a cycle with index ``i`` has the local offset
+``b = 8i + j`` and the bin offset ``k = base + b``. Here ``base`` is the live
+base bin, a signed 14-bit number whose low 9 bits are zero, so the 512 bins of
+a slice never straddle the wrap between 8,191 and -8,192. The index is also
+the word address of the coefficient banks.
+
+3.2 Latency
+-----------
+
+The bin path is a fixed pipeline with no stall. A bin on the west pins in
+cycle ``t`` is on the east pins in cycle ``t + L`` with ``L = 9``, in every
+cycle and every state outside reset. The stages are listed below.
+
+=======  ==================  ================================================
+Stage    Registers           Work
+=======  ==================  ================================================
+1        input               capture at the west edge
+2 to 3   alignment           wait for the coefficient read
+4 to 5   blender             crossfade of the two banks
+6 to 8   complex multiplier  partial products, final additions, rounding
+9        output              drive the east edge
+=======  ==================  ================================================
+
+``ifft_valid`` is ``fft_valid`` delayed by 9 cycles, and ``ifft_sop`` is
+``fft_valid & fft_sop`` delayed by 9 cycles. ``ifft_data`` is zero in every
+cycle in which ``ifft_valid`` is low.
+
+3.3 Product, rounding and saturation
+------------------------------------
+
+Each bin ``x`` is multiplied by its coefficient ``c`` from the blender
+(section 4.6)::
+
+   y_I = sat10(rnd9(x_I*c_I - x_Q*c_Q))
+   y_Q = sat10(rnd9(x_I*c_Q + x_Q*c_I))
+   rnd9(v) = v >= 0 ? (v + 256) >> 9 : -((-v + 256) >> 9)
+
+``rnd9`` divides by 512 and rounds to nearest with ties away from zero.
+Because 511 stands for 1.0, a coefficient of full magnitude has a gain of
+511/512. Each sum is bounded by 2 x 512 x 511 and fits 21 bits. The rounded
+result reaches about 723 for a full-scale bin (-512, -512) rotated onto an
+axis, which is why it saturates to 10 bits. While no bank is valid the coefficient is
+zero, so ``ifft_data`` is zero while ``ifft_valid`` still follows
+``fft_valid``.
+
+4 Coefficients
+==============
+
+4.1 Banks
+---------
+
+Each bank holds 64 words of 256 bits. Word ``i`` holds the coefficients of
+local offsets ``8i`` to ``8i + 7``, coefficient ``j`` in bits
+``[20j+19:20j]`` with I in the low 10 bits and Q in the high 10 bits. Bits
+``[255:160]`` are written as zero. Outside a crossfade only the active bank is
+read, and the regenerator is free to write the shadow bank. During a crossfade
+both banks are read every cycle, so the single-port banks cannot be written
+then.
+
+4.2 Phase of a bin
+------------------
+
+The coefficient of bin offset ``k`` for curvature ``C`` is the unit phasor at
+the phase ``C k^2`` in units of 2^-40 turn. The phase is kept as a wrapping
+40-bit fraction of a turn, ``phase40(k) = (C*k*k) mod 2^40``, and its upper
+24 bits ``p = phase40 >> 16`` are the phase of the coefficient as a wrapping
+24-bit fraction of a turn. A curvature of 1 turns the band-edge bin
+(``|k| = 2^13``) by 2^-14 turn.
+
+4.3 Sine and cosine table
+-------------------------
+
+The sine and cosine come from one quarter-wave table of 512 unsigned 9-bit
+entries without interpolation::
+
+   T[m] = round_half_away(511 * sin(2*pi*(m + 0.5)/2048)),  m = 0 .. 511
+
+The half-step offset makes the table symmetric, so ``T[511 - m]`` is the
+cosine at the same point and one quarter wave serves all four quadrants. The
+table is addressed by the quadrant ``q = p[23:22]`` and ``m = p[21:13]``, and
+``p[12:0]`` is not used. The components are selected as follows.
+
+========  ==============  ==============
+``q``     ``SIN(p)``      ``COS(p)``
+========  ==============  ==============
+0         ``T[m]``        ``T[511-m]``
+1         ``T[511-m]``    ``-T[m]``
+2         ``-T[m]``       ``-T[511-m]``
+3         ``-T[511-m]``   ``T[m]``
+========  ==============  ==============
+
+``COS(p)`` equals ``SIN(p + 2^22)`` with a 24-bit wrap. The coefficient is
+``c_I = COS(p)`` and ``c_Q = SIN(p)``. The table is generated into
+``rtl/cdeq_sincos_table.sv`` by ``scripts/gen_sincos_table.py``, and the
+reference model computes it with the same formula in double precision.
+
+4.4 Regeneration
+----------------
+
+A regeneration fills the shadow bank for a new curvature ``C`` and the live
+base ``k0``. It runs a second-order recurrence on 40-bit wrapping values,
+seeded for the first bin of the slice::
+
+   phase(k0) = C*k0*k0      mod 2^40
+   d(k0)     = C*(2*k0 + 1) mod 2^40
+   phase(k+1) = phase(k) + d(k)
+   d(k+1)     = d(k) + 2*C
+
+One coefficient is produced each cycle in the order ``b = 0`` to 511, and a
+word is written to the shadow bank every 8 coefficients. A regeneration ends
+at most 640 cycles after the token that started it is received, seeding and
+pipeline included.
+
+4.5 Step limit
+--------------
+
+A regeneration moves the curvature of the active bank by at most 1,024 units::
+
+   target = sat32(bulk_live + residual_live)
+   C_new  = C_active + clamp(target - C_active, -1024, +1024)
+
+The difference is taken exactly, in 33 bits, before it is clamped. A step of
+1,024 units turns the band-edge bin by 1/16 turn. During the crossfade the
+blend of two unit phasors that far apart dips by at most ``cos(pi/16)``, which
+is 0.17 dB. A step of 8,192 units would be half a turn, and the blend of the
+edge bins would pass through zero. Larger changes therefore walk to the target
+one token at a time. If no bank is valid, the first regeneration after a
+compute reset, ``C_new = target`` and no limit applies.
+
+4.6 Swap and crossfade
+----------------------
+
+A token that is applied (section 6.3) starts a regeneration and arms a swap.
+The swap happens at the first block start in a cycle at or after the
+countdown's expiry at which the regeneration is done. In a consistent chain
+that is always the first block start at or after the expiry. If no bank is
+valid, the swap makes the shadow bank active at once. The block that starts
+then already uses the new bank alone, and bank valid is set. Otherwise the
+block that starts then is crossfade block ``n = 1``, and each following block
+start advances ``n`` up to 16. At the block start after block 16 the roles of
+the banks exchange and the new bank is read alone.
+
+In crossfade block ``n`` the blender forms each component as::
+
+   c = a + rnd4((s - a) * n)
+
+where ``a`` is the active (old) and ``s`` the shadow (new) component and
+``rnd4`` divides by 16 and rounds to nearest with ties away from zero. Block
+16 gives ``c = s``. A bin takes the step of the block that it belongs to on
+the west pins. A crossfade of contiguous blocks takes 1,024 cycles.
+
+The slice is busy while it is regenerating, armed (a token applied and its
+swap not yet made) or crossfading.
+
+5 Correlator
+============
+
+5.1 Lanes and delay buffer
+--------------------------
+
+The correlator samples ``LANES`` equalized bins a cycle at the east edge. In a
+cycle with ``ifft_valid`` high and output index ``i``, lane ``l`` samples bin
+``j = (LANES*i + l) mod 8``, at local offset ``b = 8i + j``, with the value
+``y`` that it has on ``ifft_data``. The output index is derived from
+``ifft_valid`` and ``ifft_sop`` by the rule of section 3.1, so it equals the
+input index of the same bins. The rule depends only on the cycle index within
+the block, which the error source also knows. With two lanes it samples 128 of
+the 512 bins of every block, spread evenly.
+
+The samples of a cycle, a valid bit and the cycle index are written to the
+delay buffer, 512 entries of 64 bits in the four ``fakeregfile_128x64``
+macros. Four lanes need 80 bits of samples and eight macros.
+
+5.2 Pairing with the error
+--------------------------
+
+The error for the samples on the east pins in cycle ``t`` arrives on
+``err_data`` in cycle ``t + D``, lane ``l`` in ``err_data[20l+19:20l]`` with I
+in the low 10 bits. ``D`` is the error delay, legal from 4 to 511. A sample
+counts only if all of the following hold:
+
+* ``ifft_valid`` was high in cycle ``t``,
+* ``err_valid`` is high in cycle ``t + D``,
+* ``D`` is in range,
+* cycle ``t`` is not earlier than the end of the last compute reset.
+
+The last rule means that an entry is read as valid only after ``D`` entries
+have been written since the reset, so stale or power-on contents of the
+macros never reach a window. The delay in use is taken from the ``DELAY``
+register each time a window opens. While it is below 4 the window accumulator
+is held at zero, which also avoids a read and a write of one buffer address in
+one cycle.
+
+5.3 Products
+------------
+
+Each counted sample gives::
+
+   s = e_Q*y_I - e_I*y_Q       (21 bits)
+   w = (k*k) >> 10             (k = base + b, w up to 65,536)
+   product = s*w
+
+The products are added into a 48-bit window accumulator that saturates. A
+lane adds at most 2^35 a cycle, so a 64-cycle window with two lanes stays
+below 2^42, 5 bits inside the accumulator.
+
+5.4 Windows
+-----------
+
+A window closes when a partial-sum wave passes. A wave on the north pins in
+cycle ``t`` (or the head's own wave, section 6.2) closes the window, which
+then holds exactly the products of errors that were on the ``err`` pins in
+cycles up to ``t - 6`` and not yet counted. Errors of cycle ``t - 5`` and
+later go to the next window, so no product is counted twice or lost. The
+closed window adds ``sat32(window >>> 12)`` (arithmetic shift, toward minus
+infinity) into the passing sum.
+
+A window is stale, and adds zero, if no wave has closed a window since the
+compute reset ended or if the previous wave passed more than 64 cycles before
+this one. A stale window still closes and the next one opens as usual. A wave
+therefore carries at most one block of correlation from each slice, even when
+waves stop for a while. Note that a block longer than 64 cycles at the head
+(a gap in ``fft_valid``) makes the next window of every slice stale.
+
+6 Chain, loop filter and tokens
+===============================
+
+6.1 Hops
+--------
+
+Both chain directions take exactly 3 cycles pin to pin: an input register at
+the edge, one operation, and an output register at the other edge. The 64
+hops each way sit inside the tracking loop, so the hop cannot grow. The two
+directions are described below.
+
+==========  ===========================================  ===================
+Direction   Operation                                    Valid low in
+==========  ===========================================  ===================
+South       ``sum_out = sat32(sum_in + contribution)``   all outputs zero
+North       curvature and commit copied,                 all outputs zero
+            ``count_out = max(count_in - 3, 0)``
+==========  ===========================================  ===================
+
+The southbound input on the north pins in cycle ``t`` appears on the south
+pins in cycle ``t + 3``, and the northbound input on the south pins in cycle
+``t`` appears on the north pins in cycle ``t + 3``. The contribution is that
+of the window which the wave closed (section 5.4).
+
+6.2 Roles
+---------
+
+The two bits of the role register make a slice the head, the end, both or
+neither. The head is the north end of the chain and the end is the south end.
+
+=======  =================================================================
+Role     Behaviour
+=======  =================================================================
+Head     Ignores ``chain_n_sum`` and acts as if a wave of sum 0 were on its
+         north pins in every block-start cycle, and no wave otherwise.
+End      Ignores the ``chain_s_curv`` group and acts as if its own tokens
+         were on its south pins in their launch cycle, with count 1,023.
+         Runs the loop filter.
+Both     Head and end at once, a chain of one slice.
+Neither  Passes sums south and tokens north.
+=======  =================================================================
+
+A role change takes effect in the cycle after the register write is
+performed.
+
+6.3 Receiving a token
+---------------------
+
+A token is received in the cycle ``t`` in which it is on the south pins, or
+acts as if it were, with count ``n``. It is always forwarded. It is applied
+only if the slice is configured (section 6.7) and not busy. A token that a
+configured slice does not apply because it is busy increments the dropped
+count, which saturates at 65,535. Applying a token does the following:
+
+#. ``residual_live`` takes the token's curvature.
+#. If this is the first token applied since the compute reset, or the token's
+   commit number differs from ``last_commit``, the pending bulk and base are
+   copied to the live registers and ``last_commit`` takes the token's number.
+#. A regeneration starts towards ``sat32(bulk_live + residual_live)``, with
+   the values after step 2.
+#. The countdown expires in cycle ``t + n``, and the swap follows as in
+   section 4.6.
+
+The slice ``h`` hops north of the end receives a token launched in cycle
+``T`` in cycle ``T + 3h`` with count ``1023 - 3h``, so every countdown expires
+in cycle ``T + 1,023``. Slices of one polarization share block starts, so
+they all swap on the same block. The countdown covers 63 hops (189 cycles)
+and the 640-cycle regeneration with 194 cycles to spare. A token carries the
+absolute residual, so a lost token is made good by the next one.
+
+6.4 Loop filter
+---------------
+
+The end adds every sum that leaves its own hop with valid high, its own
+contribution included, into a 40-bit integrator that saturates. It counts its
+block starts from the compute reset, the first being 1. At every block start
+whose count is a multiple of 64 it updates::
+
+   residual = sat32(residual + rshift_round(integrator, gain))
+   rshift_round(x, g) = g == 0 ? x : sign(x) * ((|x| + 2^(g-1)) >> g)
+
+clears the integrator and marks a periodic token due. A sum that leaves the
+hop in the same cycle goes into the cleared integrator. The gain ``g`` is 0 to
+63, and a new gain is used from the next update. One update period is 64
+blocks (4,096 cycles for contiguous blocks), and 64 sums of at most 2^31 fit
+the integrator.
+
+6.5 Token pacing
+----------------
+
+The end launches one token in a cycle in which a token is due (a periodic
+token or a queued commit) and all of the following hold:
+
+* the end is configured,
+* it has not been busy in any of the previous 64 cycles,
+* at least 2,111 cycles have passed since its compute reset ended,
+* at least 2,175 cycles have passed since its previous launch, counted
+  independently of its own swap state.
+
+The token carries the current residual, count 1,023 and the commit number.
+One launch clears both the periodic due and a queued commit. The end receives
+its own token in the launch cycle like any other slice.
+
+The figures are derived as follows. The last slice to swap does so at the
+first block start at or after ``T + 1,023``, which is at most 63 cycles later,
+and its crossfade takes 1,024 cycles, so every receiver of a token launched
+in cycle ``T`` is idle from ``T + 2,111`` (1,023 + 64 + 1,024). The spacing of
+2,175 cycles adds one idle block, the same block that the end requires of
+itself, and it does not depend on the end, whose first swap after a reset
+skips the crossfade. The wait of 2,111 cycles after the end's own reset lets
+every slice finish with a token launched before that reset. The update period
+of 4,096 cycles is longer than the spacing, so periodic tokens are not
+delayed in steady state. Every receiver is therefore idle when a token
+arrives, and the dropped count stays at zero in a consistent chain.
+
+6.6 Pending registers and commit number
+---------------------------------------
+
+Bulk curvature and base bin are written to pending registers. They become
+live in a slice when it applies a token whose commit number differs from the
+last one it applied, or its first token after a compute reset. Every slice
+therefore copies the same values from one token and swaps to them on the same
+block, so the bin path never runs on two bulk values.
+
+A write of 1 to the commit bit of the command register of the end queues a
+commit, when none is queued or in flight, and sets ``commit_busy``. The launch
+that serves it increments the 4-bit commit number of the end, modulo 16.
+``commit_busy`` stays set until 1,023 cycles after that launch, when every
+slice has received the token. The commit number of the end resets to 0, and
+every token carries it. A slice that missed a commit token (in reset, or
+unconfigured) therefore copies its pending registers at the next token it
+applies. Note that a reset of the end also makes the next token differ from
+``last_commit`` in most slices, so the pending registers must always hold the
+values meant to be live. The register sequences are given in the Equalizer
+slice interface, section 7.
+
+6.7 Configured bit
+------------------
+
+The enable bit of the control register marks the slice configured. It resets
+to 0, and software sets it after the other registers. While it is 0 every
+token is forwarded but none is applied, the dropped count does not move and
+the bin path keeps its state. After a compute reset the slice therefore
+outputs zero data until it is configured. The first token it then applies
+copies the pending registers and regenerates for the full target, and its
+first swap is immediate (section 4.6).
+
+7 Register port
+===============
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_reg``, and the registers live in the ``clk`` domain. A request flop in
+``clk_reg``, cleared by the register reset, registers ``reg_req``, and the
+address, direction and data are captured when it rises and held until the
+acknowledge falls. That flop, not the pin, crosses into ``clk`` through a
+two-flop synchronizer, and the held bundle is sampled behind it. The
+acknowledge returns through a two-flop synchronizer into ``clk_reg``. A copy
+of ``rst_n`` synchronized into ``clk_reg`` clears the acknowledge path, so
+``reg_ack`` falls on a ``clk_reg`` edge before the compute logic enters reset.
+Read data is captured in ``clk_reg`` and held while ``reg_ack`` is high. The
+handshake and the register map are given in the Equalizer slice interface,
+sections 5 and 6.
+
+8 Reset
+=======
+
+``rst_n`` resets the compute domain and ``rst_reg_n`` the register domain.
+Both pins are asynchronous, and each passes through a plain two-flop
+synchronizer in its own domain, so both edges reach the logic on a clock edge.
+Every register uses the synchronized reset synchronously or has no reset. The
+compute reset is delayed by 16 ``clk`` cycles after its synchronizer, so the
+acknowledge path in ``clk_reg`` is blocked before any compute register
+changes. With ``test_mode`` high the pins drive the internal resets directly.
+The exact edges and the minimum pulse are given in the Equalizer slice
+interface, section 9.
+
+A reset of the compute domain alone does the following:
+
+* it clears every compute register, among them the registers of the port,
+  the pending and live values, the swap state, both window accumulators, the
+  integrator and every counter,
+* it marks both banks invalid, so the bin path outputs zero data, with
+  ``ifft_valid`` following ``fft_valid``, until the first swap,
+* it drops every valid output, and the chain outputs stay zero and the chain
+  inputs are ignored while it lasts,
+* it holds ``reg_ack`` low, and a pending request waits and is performed after
+  the reset ends.
+
+A reset of the register domain alone abandons the handshake. ``reg_ack`` goes
+low and the request flop is cleared. A write whose request the compute domain
+had already seen completes, and no other does. The compute domain, the bin
+path and the chain run on undisturbed.
+
+9 Clocking
+==========
+
+The compute clock ``clk`` runs at 1.0 GHz and the register clock ``clk_reg``
+at 250 MHz, asynchronous to it. Both enter at the middle of the west edge. The
+only crossings are the request, acknowledge and reset synchronizers of
+section 7. The address, data and read-data bundles are sampled only behind a
+synchronized control bit, so their paths are bounded by a maximum delay of
+1.0 ns instead of a setup check. In the ``shift`` mode both clocks run at
+100 MHz from the tester. The modes are ``func`` and ``shift``.
+
+10 Scan and clock gating
+========================
+
+Full scan uses ``SDFHx*`` flops. They have no reset, which is one reason the
+design uses synchronous reset. Eight chains are stitched by placement. Each
+chain holds flops of one clock only, so the flops of ``clk_reg`` form one
+chain of their own and the other seven carry ``clk``. A chain holds at most
+about 1,000 flops. No chain ends on the first stage of a synchronizer, to
+avoid a scan output driven by a node that can go metastable. ``test_mode``
+bypasses the reset synchronizers and the 16-cycle delay, so ``rst_n`` and
+``rst_reg_n`` drive the internal resets directly during test.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells, reached only through the wrapper
+``cdeq_clock_gate``, with SE driven by ``scan_en`` so every gate is open
+during shift. Synthesis inserts them on enable groups ahead of flop mapping,
+mainly in the regenerator, correlator, chain and register groups.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a rectangle twice as wide as tall, sized so that cells and
+macros fill 52% of it at the start. The core spans the full die, so copies
+abut and pins sit on the die edge. The height is a multiple of 8 rows of
+0.27 um, that is of 2.16 um, for two reasons. An even number of rows puts the
+same rail on the north and the south edge, so rails and wells continue across
+an abutted seam. Eight rows (2.16 um) is also the shortest height that is a
+whole number of M4 pitches (45 of 0.048 um). A bank 46.8 um tall (975 pitches)
+flush with the north edge then has its origin on a multiple of 0.048 um, and
+its pins, which lie 0.060 + 0.048j um above the origin, fall on the M4 tracks
+at 0.012 + 0.048k um.
+
+The first estimate gives the outline below.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Cell area, first estimate       6,200 um2
+Macro area                      4,236 um2 (2 x 33.25 x 46.8 + 4 x 8.36 x 33.6)
+Core area at 52%                20,069 um2
+Height for width = 2 x height   100.17 um
+Height, rounded up              101.52 um (47 x 2.16 um, 376 rows)
+Width                           203.04 um (3,760 sites of 0.054 um)
+Starting utilization            50.6%
+==============================  ==========================================
+
+The height is rounded up, not down, to keep the utilization at or below 52%.
+The outline is recomputed by the same rule from the cell area of the first
+synthesis, and the run that measured it is recorded in the run records.
+
+11.2 Macros
+-----------
+
+The floorplan follows the bin flow from west to east. The register port, the
+chain unit, the loop filter, the input registers and the correlator sit in the
+west part, the banks in the middle against the north edge, and the eight
+complex multipliers with the output registers in the east part. Macros are
+placed by a script that finds them by query. The starting places for the
+first outline are given below (origins in um from the south-west corner).
+
+==================  ======  ====================  ============================
+Macro               Orient  Origin (x, y)         Pins face
+==================  ======  ====================  ============================
+Bank 0              MY      49.92, 54.72          east, into the channel
+Bank 1              R0      103.20, 54.72         west, into the channel
+Delay buffer 0      MY      6.00, 0.00            east
+Delay buffer 1      MY      17.04, 0.00           east
+Delay buffer 2      MY      28.08, 0.00           east
+Delay buffer 3      MY      39.12, 0.00           east
+==================  ======  ====================  ============================
+
+Both banks are flush with the north edge and the delay buffer is flush with
+the south edge. Every origin lies on a multiple of 0.048 um, so every macro
+pin is on an M4 track. The delay buffer ends at x = 47.48 um and the banks
+start at 49.92 um, so no two macros meet across an abutted seam. Every macro
+has a 2 um halo, and soft blockages close the channel mouths.
+
+11.3 Channel
+------------
+
+The banks face each other across a channel of 20 um, which holds only the
+read registers of both banks and the write buffer of the regenerator. After
+the halos it has about 750 um2 of rows, and these registers fill about 23% of
+them. The rest is left for the hold buffers that the 50 ps input hold of the
+banks needs on their 336 input nets. The blender sits in the band under the
+banks just south of the channel mouth, with the regenerator beside it outside
+the channel. The blended coefficients run south-east to the multipliers and
+the bins run east under the banks. Equalized lane bins return west along the
+south edge to the delay buffer.
+
+11.4 Pins
+---------
+
+The pins are placed by edge as listed below.
+
+=======  =====  =============================================  ===========
+Edge     Pins   Groups                                         Layers
+=======  =====  =============================================  ===========
+West     296    clocks and resets, ``fft``, ``err``, ``reg``,  M4, M6
+                ``scan``
+East     162    ``ifft``, in the bit order of ``fft``          M4, M6
+North    81     ``chain_n``                                    M5
+South    81     ``chain_s``                                    M5
+=======  =====  =============================================  ===========
+
+The west edge has 0.34 um of edge a pin, so M4 and M6 alternate, each with a
+pin about every 0.69 um. Side pins avoid the tracks of the M6 straps. Chain
+pins sit between x = 10 and 40 um on M5 tracks clear of the M5 straps. Every
+north pin has its partner on the south edge at the same offset, layer and
+width, so ``chain_s_sum`` of one slice meets ``chain_n_sum`` of the slice to
+its south at the seam, and ``chain_n_curv`` meets ``chain_s_curv`` of the
+slice to its north.
+
+11.5 Routing layers and seam
+----------------------------
+
+Signals route on M2 to M7, and M8 and M9 carry power. On M7, which runs north
+to south, every third track is blocked in the slice and left to top-level
+nets. The reserved tracks are those at x = 0.016 + 0.192m um, one in three of
+the 0.064 um pitch and evenly interleaved. A signal routing blockage 0.1 um
+deep runs along the north and south edges on M2 to M7, open only at the chain
+pins, so no wire comes near a neighbour's wire at the seam.
+
+11.6 Power grid
+---------------
+
+The grid has the following layers.
+
+========  =========================  =========================================
+Layer     Shape                      Rule
+========  =========================  =========================================
+M1, M2    rails on every row         continue across the seam
+M5, M6    straps, 5.4 um pitch       M5 crosses the macros and meets their
+                                     M4 supply pins
+M8        straps, east to west       at least 0.5 um from the north and south
+                                     edges
+M9        straps, north to south     full height, same x in every slice
+========  =========================  =========================================
+
+M8 and M9 join M6 through via stacks placed only on M7 tracks that are not
+reserved. The M8 straps keep 0.5 um from the edges because wide metal near the
+seam breaks its spacing to the neighbour. The M9 straps run from edge to edge
+and continue across an abutted seam, and they are the supply pins of the
+slice. The M8 and M9 pitch is set in the grid script and held to the static
+drop budget of section 12.5.
+
+12 Budgets
+==========
+
+12.1 Cells
+----------
+
+The cell estimate by unit, before the first synthesis replaces it, is given
+below. Timing repair, the clock tree and hold buffers are expected to add about
+40%, which gives about 45,000 placed cells with two lanes. ``LANES`` is then
+set from 1 to 4 to come nearest 50,000 placed cells.
+
+========================================  =================
+Unit                                      Synthesized cells
+========================================  =================
+8 complex multipliers with rounding       14,000
+Blender and both read registers           3,500
+Input, alignment and output registers     2,000
+Regenerator with sine and cosine          4,000
+Correlator, 2 lanes                       6,000
+Chain unit and loop filter                1,500
+Register port and synchronizers           1,200
+Total                                     32,200
+========================================  =================
+
+12.2 Stage timing
+-----------------
+
+A ``clk`` stage at SS (0.63 V, 100 C) has 1,000 ps, less 30 ps of setup
+uncertainty. The SS library gives an ``SDFHx1`` clock-to-output of about 95 ps
+and a setup of about 35 ps at normal slew and load. With the data path
+derated by 5%, ``(1,000 - 30 - 35) / 1.05 - 95`` leaves about 795 ps of logic
+and wire a stage, some 25 to 30 gate levels. Hold is checked at FF with 8 ps of
+uncertainty.
+
+12.3 Ports
+----------
+
+The budget left inside the slice for each port group is the period less the
+external delay and the uncertainty, as listed below. External delays are
+counted from the mean clock arrival at the slice's flops.
+
+===========  ====  ==============  ===========  ===================
+Group        Dir   External delay  Uncertainty  Left in the slice
+===========  ====  ==============  ===========  ===================
+``fft``      in    450 ps          30 ps        520 ps
+``err``      in    550 ps          30 ps        420 ps
+``ifft``     out   450 ps          30 ps        520 ps
+``chain``    both  500 ps          30 ps        470 ps
+``reg``      both  2.0 ns          100 ps       1.9 ns
+===========  ====  ==============  ===========  ===================
+
+Every port is registered next to its pin, so the inside path is a wire and
+one flop. Skew at the port registers is checked at sign-off.
+
+12.4 Clock tree
+---------------
+
+The tree is built for an insertion delay of at most 350 ps at SS. Abutted
+slices have identical trees, so at the chain their insertion delays differ
+only by OCV, and 5% on each side of 350 ps costs at most 35 ps of a chain
+path.
+
+12.5 Threshold mix and static drop
+----------------------------------
+
+SLVT cells are kept out of synthesis and used by repair on critical paths
+only, up to 32% of the cells. The static drop allowed per rail is 2%, shared
+between the levels because their drops add. The slice has 1.0% from its M9
+pins and the pair or top level 1.0% from its bumps. The analysis assumes
+5 mW for each ``fakeram7_64x256`` and 3 mW for each ``fakeregfile_128x64``,
+22 mW in all, with the activity of the sustained workload for the cells.
+
+13 Test top
+===========
+
+The test top ``cdeq_pair`` holds the instances ``u_north`` and ``u_south``
+abutted north to south with no gap, so the chain nets join at the seam. Its
+ports keep the slice prefixes with the instance after them, ``u0`` for
+``u_north`` and ``u1`` for ``u_south`` (``fft_u0_data``, ``reg_u1_req``,
+``rst_u0_n``). The clocks and the test controls ``scan_en`` and
+``test_mode`` are shared. The pair's own ``chain_n_*`` ports are the north
+ports of ``u_north`` and its ``chain_s_*`` ports the south ports of
+``u_south``. A ring of rows around the pair holds its port buffers and clock
+root. Its testbench runs the upper instance as head and the lower as end.
+Flat timing of the pair reads the final netlists and parasitics of both
+slices.
