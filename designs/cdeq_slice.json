@@ -1,6 +1,6 @@
 {
   "top": "cdeq_slice",
-  "files": [],
+  "files": ["rtl/cdeq_sync.sv", "rtl/cdeq_reset_sync.sv", "rtl/cdeq_reset_stretch.sv", "rtl/cdeq_clock_gate.sv", "rtl/cdeq_sincos_table.sv", "rtl/cdeq_sincos.sv", "rtl/cdeq_regen.sv", "rtl/cdeq_coef_bank.sv", "rtl/cdeq_coef_store.sv", "rtl/cdeq_blender.sv", "rtl/cdeq_cmul.sv", "rtl/cdeq_bin_input.sv", "rtl/cdeq_bin_output.sv", "rtl/cdeq_equalizer.sv", "rtl/cdeq_booth_rows.sv", "rtl/cdeq_square_rows.sv", "rtl/cdeq_csa_tree.sv", "rtl/cdeq_regport.sv", "rtl/cdeq_delay_buffer.sv", "rtl/cdeq_correlator.sv", "rtl/cdeq_chain.sv", "rtl/cdeq_loop_filter.sv", "rtl/cdeq_slice.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -13,8 +13,13 @@
     "files": ["tb/cdeq_model_pkg.sv", "tb/cdeq_slice_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload", "+test=regen", "+test=correlator", "+test=chain_roles",
+      "+test=tokens", "+test=commit", "+test=launch", "+test=regport",
+      "+test=reset_reg", "+test=reset_compute", "+test=stale"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/cdeq_model_pkg.sv",
