@@ -37,7 +37,10 @@ module cdeq_correlator #(
 );
 
   localparam int INDEX_LSB = 20 * LANES + 1;
+  // Every product lies below 2^35 in magnitude
+  localparam int SUM_WIDTH = 36 + $clog2(LANES);
   localparam logic [6:0] STALE_LIMIT = 7'd64;
+  localparam logic [6:0] LOOKAHEAD_LIMIT = STALE_LIMIT - 7'd8;
 
   // Lane capture
   logic [5:0]  next_index;
@@ -49,6 +52,10 @@ module cdeq_correlator #(
   // Read control
   logic [8:0]  delay_live;
   logic        live_in_range;
+  logic        next_in_range;
+  logic        read_ahead;
+  logic [8:0]  read_delay;
+  logic        read_in_range;
   logic [9:0]  since_reset;
   logic        read_fresh;
   logic        read_pending;
@@ -67,19 +74,15 @@ module cdeq_correlator #(
   logic [27:0] square_carry2 [LANES];
   logic [20:0] score3 [LANES];
   logic [16:0] weight3 [LANES];
-  logic [41:0] product_sum4 [LANES];
-  logic [41:0] product_carry4 [LANES];
-  logic [2*LANES-1:0][41:0] lane_rows;
-  logic [41:0] lane_sum;
-  logic [41:0] lane_carry;
-  logic [41:0] total_sum5;
-  logic [41:0] total_carry5;
-  logic [41:0] total6;
+  logic [SUM_WIDTH-1:0] product_sum4 [LANES];
+  logic [SUM_WIDTH-1:0] product_carry4 [LANES];
+  logic [SUM_WIDTH-1:0] total6;
 
   // Window
   logic [47:0] window;
   logic [47:0] window_base;
   logic [48:0] window_wide;
+  logic        window_hold;
   logic [6:0]  since_wave;
   logic        stale;
   logic [35:0] window_scaled;
@@ -131,7 +134,7 @@ module cdeq_correlator #(
   // Buffer read
   // ==========================================================================
 
-  // A new delay takes effect when a window closes
+  // The delay in use is loaded when a window opens
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_live <= '0;
@@ -141,7 +144,17 @@ module cdeq_correlator #(
   end
 
   assign live_in_range = (delay_live >= 9'd4);
-  assign delay_range = (delay < 9'd4);
+  assign next_in_range = (delay >= 9'd4);
+  assign delay_range = ~next_in_range;
+
+  // The read for an error is issued 8 cycles before its product meets the
+  // window, so the first reads of a window precede the wave that opens it.
+  // While the open window is stale whenever it closes, the reads already
+  // take the delay that the next wave will load, so a new window starts
+  // with its own delay after a reset and after a gap in the waves.
+  assign read_ahead = window_close | (since_wave >= LOOKAHEAD_LIMIT);
+  assign read_delay = read_ahead ? delay : delay_live;
+  assign read_in_range = read_ahead ? next_in_range : live_in_range;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,9 +173,9 @@ module cdeq_correlator #(
       read_enable <= 1'b0;
       read_fresh <= 1'b0;
     end else begin
-      read_address <= write_pointer + 9'd3 - delay_live;
-      read_enable <= live_in_range;
-      read_fresh <= live_in_range & ({1'b0, since_reset} + 11'd2 >= {2'd0, delay_live});
+      read_address <= write_pointer + 9'd3 - read_delay;
+      read_enable <= read_in_range;
+      read_fresh <= read_in_range & ({1'b0, since_reset} + 11'd2 >= {2'd0, read_delay});
     end
   end
 
@@ -188,14 +201,14 @@ module cdeq_correlator #(
     logic [6:0][20:0]  score_plus;
     logic [6:0][20:0]  score_minus;
     logic [13:0][27:0] square_rows;
-    logic [10:0][41:0] product_rows;
+    logic [10:0][SUM_WIDTH-1:0] product_rows;
     logic [20:0]       score_sum;
     logic [20:0]       score_carry;
     logic [27:0]       square_sum;
     logic [27:0]       square_carry;
     logic [16:0]       weight;
-    logic [41:0]       product_sum;
-    logic [41:0]       product_carry;
+    logic [SUM_WIDTH-1:0] product_sum;
+    logic [SUM_WIDTH-1:0] product_carry;
 
     // Bin offset
     assign read_select[lane] = 3'(LANES * read_index + lane);
@@ -277,7 +290,7 @@ module cdeq_correlator #(
     cdeq_booth_rows #(
       .MULTIPLICAND_WIDTH (21),
       .MULTIPLIER_WIDTH   (18),
-      .WIDTH              (42),
+      .WIDTH              (SUM_WIDTH),
       .SUBTRACT           (1'b0)
     ) u_product (
       .multiplicand (score3[lane]),
@@ -286,7 +299,7 @@ module cdeq_correlator #(
     );
 
     cdeq_csa_tree #(
-      .WIDTH (42),
+      .WIDTH (SUM_WIDTH),
       .ROWS  (11)
     ) u_product_tree (
       .rows  (product_rows),
@@ -298,28 +311,49 @@ module cdeq_correlator #(
       product_sum4[lane] <= product_sum;
       product_carry4[lane] <= product_carry;
     end
-
-    assign lane_rows[2*lane] = product_sum4[lane];
-    assign lane_rows[2*lane+1] = product_carry4[lane];
   end
 
-  // Lane sum
-  cdeq_csa_tree #(
-    .WIDTH (42),
-    .ROWS  (2 * LANES)
-  ) u_lane_tree (
-    .rows  (lane_rows),
-    .sum   (lane_sum),
-    .carry (lane_carry)
-  );
+  // One lane has no lane sum, so its final addition moves up a stage and
+  // the sixth stage only delays the result to keep the window boundary.
+  if (LANES == 1) begin : gen_single_lane
+    logic [SUM_WIDTH-1:0] total5;
 
-  always_ff @(posedge clk) begin
-    total_sum5 <= lane_sum;
-    total_carry5 <= lane_carry;
-  end
+    always_ff @(posedge clk) begin
+      total5 <= product_sum4[0] + product_carry4[0];
+    end
 
-  always_ff @(posedge clk) begin
-    total6 <= total_sum5 + total_carry5;
+    always_ff @(posedge clk) begin
+      total6 <= total5;
+    end
+  end else begin : gen_lane_sum
+    logic [2*LANES-1:0][SUM_WIDTH-1:0] lane_rows;
+    logic [SUM_WIDTH-1:0] lane_sum;
+    logic [SUM_WIDTH-1:0] lane_carry;
+    logic [SUM_WIDTH-1:0] total_sum5;
+    logic [SUM_WIDTH-1:0] total_carry5;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_row
+      assign lane_rows[2*lane] = product_sum4[lane];
+      assign lane_rows[2*lane+1] = product_carry4[lane];
+    end
+
+    cdeq_csa_tree #(
+      .WIDTH (SUM_WIDTH),
+      .ROWS  (2 * LANES)
+    ) u_lane_tree (
+      .rows  (lane_rows),
+      .sum   (lane_sum),
+      .carry (lane_carry)
+    );
+
+    always_ff @(posedge clk) begin
+      total_sum5 <= lane_sum;
+      total_carry5 <= lane_carry;
+    end
+
+    always_ff @(posedge clk) begin
+      total6 <= total_sum5 + total_carry5;
+    end
   end
 
   // ==========================================================================
@@ -329,9 +363,10 @@ module cdeq_correlator #(
   // The closing cycle's sample opens the next window
   assign window_base = window_close ? 48'd0 : window;
   assign window_wide = {window_base[47], window_base} + 49'($signed(total6));
+  assign window_hold = window_close ? ~next_in_range : ~live_in_range;
 
   always_ff @(posedge clk) begin
-    if (rst | delay_range) begin
+    if (rst | window_hold) begin
       window <= '0;
     end else if (window_wide[48] != window_wide[47]) begin
       window <= window_wide[48] ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};

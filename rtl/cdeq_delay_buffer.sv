@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdeq_delay_buffer #(
-  parameter int WIDTH = 47
+  parameter int WIDTH = 27
 ) (
   input  logic             clk,
   input  logic             write_enable,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdeq_slice #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // Clocks and resets
   input  logic                clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdeq_pair #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic                  clk,
     input  logic                  clk_reg,
