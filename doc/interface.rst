@@ -16,7 +16,7 @@ south edges. A register port on the west edge runs on its own clock. Every
 input is sampled on the rising edge of its clock and every output is driven
 from a flop on the rising edge. Data are two's complement with bit 0 the least
 significant, and every data output is zero in a cycle in which its valid is
-low. Widths are given for ``LANES`` = 2. The function behind the ports is
+low. Widths are given for ``LANES`` = 1. The function behind the ports is
 given in the Equalizer slice specification.
 
 2 Ports
@@ -63,7 +63,7 @@ Port            Width  Dir  Clock    Edge  Meaning
 ==============  =====  ===  =======  ====  ===================================
 ``err_valid``   1      in   clk      west  the cycle carries an error for
                                            every lane
-``err_data``    40     in   clk      west  lane ``l`` in ``[20l+19:20l]``,
+``err_data``    20     in   clk      west  lane ``l`` in ``[20l+19:20l]``,
                                            20 x ``LANES`` bits
 ==============  =====  ===  =======  ====  ===================================
 

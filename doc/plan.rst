@@ -31,10 +31,9 @@ macros form the 512-deep delay buffer of the correlator. A register port on
 its own 250 MHz clock sets the curvature, loop gain, error delay, base bin and
 role. The ports and registers are specified in the Equalizer slice interface.
 
-The number of correlator lanes is the parameter ``LANES``. Two lanes are
-planned and 1 to 4 are legal. The value is fixed after the first synthesis so
-that the placed design comes nearest 50,000 cells (section 12.1). Figures in
-this document are for ``LANES`` = 2. The sign-off levels are ``cdeq_slice``
+The number of correlator lanes is the parameter ``LANES``, legal from 1 to 4.
+It is set to 1, the value that brings the placed design nearest 50,000 cells
+(section 12.1). Figures in this document are for ``LANES`` = 1. The sign-off levels are ``cdeq_slice``
 and the test top ``cdeq_pair`` (section 13).
 
 2 Number formats
@@ -242,12 +241,14 @@ cycle with ``ifft_valid`` high and output index ``i``, lane ``l`` samples bin
 ``y`` that it has on ``ifft_data``. The output index is derived from
 ``ifft_valid`` and ``ifft_sop`` by the rule of section 3.1, so it equals the
 input index of the same bins. The rule depends only on the cycle index within
-the block, which the error source also knows. With two lanes it samples 128 of
-the 512 bins of every block, spread evenly.
+the block, which the error source also knows. With one lane it samples 64 of
+the 512 bins of every block, one a cycle, spread evenly.
 
 The samples of a cycle, a valid bit and the cycle index are written to the
-delay buffer, 512 entries of 64 bits in the four ``fakeregfile_128x64``
-macros. Four lanes need 80 bits of samples and eight macros.
+delay buffer, 512 entries in the four ``fakeregfile_128x64`` macros. An entry
+holds ``20 x LANES + 7`` bits, 27 with one lane, and the unused bits of the
+64-bit words are written as zero. Three or four lanes exceed 64 bits and need
+eight macros.
 
 5.2 Pairing with the error
 --------------------------
@@ -269,6 +270,14 @@ register each time a window opens. While it is below 4 the window accumulator
 is held at zero, which also avoids a read and a write of one buffer address in
 one cycle.
 
+The buffer is read eight cycles ahead of the window, so the first errors of a
+window are paired before the wave that opens it has arrived. A new ``D``
+therefore pairs exactly from the first window that opens after a stale one.
+If ``D`` is changed while waves are less than 64 cycles apart, up to eight
+errors at the start of the next window (cycles ``t - 5`` to ``t + 2``) are
+still paired with the old delay. Software changes ``D`` with the waves stopped,
+or discards the sums of the window that follows the write.
+
 5.3 Products
 ------------
 
@@ -279,8 +288,8 @@ Each counted sample gives::
    product = s*w
 
 The products are added into a 48-bit window accumulator that saturates. A
-lane adds at most 2^35 a cycle, so a 64-cycle window with two lanes stays
-below 2^42, 5 bits inside the accumulator.
+lane adds at most 2^35 a cycle, so a 64-cycle window with one lane stays
+below 2^41, 6 bits inside the accumulator.
 
 5.4 Windows
 -----------
