@@ -371,7 +371,9 @@ the lost token carried a commit, so they then copy their pending registers.
 ``DELAY`` holds such a value, from the cycle after the write. While the delay
 in use is out of range the window accumulator is held at zero, so the slice
 adds zero to every passing sum. The delay in use changes only when a window
-opens, so a write of ``DELAY`` changes the pairing from the next window on. Its
+opens, so a write of ``DELAY`` changes the pairing from the next window on.
+When waves run less than 64 cycles apart, the first errors of that window keep
+the old delay, as the Equalizer slice specification gives in section 5.2. The
 reset value of 0 is out of range.
 
 8.8 Gaps in fft_valid
@@ -390,7 +392,7 @@ that wave carries zero from each of them.
 ---------------------
 
 The error in cycle ``u`` is always paired with the samples of cycle
-``u - D``. A cycle with ``err_valid`` low drops those samples and does not
+``u - D``, where ``D`` is the delay that applies to that error. A cycle with ``err_valid`` low drops those samples and does not
 shift the pairing of later errors. Samples from a cycle with ``ifft_valid``
 low are never counted, whatever arrives ``D`` cycles later.
 

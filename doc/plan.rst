@@ -271,12 +271,17 @@ is held at zero, which also avoids a read and a write of one buffer address in
 one cycle.
 
 The buffer is read eight cycles ahead of the window, so the first errors of a
-window are paired before the wave that opens it has arrived. A new ``D``
-therefore pairs exactly from the first window that opens after a stale one.
-If ``D`` is changed while waves are less than 64 cycles apart, up to eight
-errors at the start of the next window (cycles ``t - 5`` to ``t + 2``) are
-still paired with the old delay. Software changes ``D`` with the waves stopped,
-or discards the sums of the window that follows the write.
+window are paired before the wave that opens it has arrived. Let a wave on the
+north pins in cycle ``t`` follow the previous one by ``S`` cycles. If ``S`` is
+below 64, the errors of cycles ``t - 5`` to ``min(t + 2, t + 58 - S)`` are
+paired with the delay in use of the window that this wave closes, and every
+later error with the delay that this wave loads. If ``S`` is 64 or more, or
+the window is the first since the compute reset, every error of the new
+window is paired with the delay that the wave loads. A write of ``DELAY``
+must be performed at least 10 cycles before the wave that is to load it.
+A change of ``D`` while waves run less than 64 cycles apart therefore mixes
+two delays in the first window after it, and software discards the sums of
+that window or changes ``D`` with the waves stopped.
 
 5.3 Products
 ------------
