@@ -18,7 +18,8 @@
     "plusargs": [
       "+test=workload", "+test=regen", "+test=correlator", "+test=chain_roles",
       "+test=tokens", "+test=commit", "+test=launch", "+test=regport",
-      "+test=reset_reg", "+test=reset_compute", "+test=stale"
+      "+test=reset_reg", "+test=reset_compute", "+test=stale",
+      "+test=delay_change"
     ]
   },
   "spec": "doc/plan.rst",
