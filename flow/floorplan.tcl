@@ -1,0 +1,95 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, pins, keep-outs, taps and grid
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_verilog $build_dir/1_synth.v
+link_design $design
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc to_dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# Synthesized area
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
+  puts [format "cell area %.1f um2 from the netlist, %.1f um2 given" \
+    $cell_area $::env(CELL_AREA)]
+  set cell_area $::env(CELL_AREA)
+}
+
+# Outline
+# The core is the die, twice as wide as tall, with a height of whole groups of
+# 8 rows (2.16 um) so that rails, wells and the M4 grid continue across an
+# abutted seam.
+set target_utilization 0.52
+set row_height         0.270
+set height_step        [expr {8 * $row_height}]
+set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {round(sqrt($core_area / 2) / $height_step) * $height_step}]
+set core_width  [expr {2 * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline    %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
+
+# Kept in the database for the floorplan check
+odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+read_constraints
+
+# Supply strap pattern
+# Pins and via stacks keep clear of these straps, so they are set here.
+set m5_width   0.12
+set m5_spacing 0.072
+set m5_pitch   5.4
+set m5_offset  0.3
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set m6_offset  0.513
+
+# M7 tracks, of which every third is left to the top level
+set m7_track_offset   0.016
+set m7_track_pitch    0.064
+set m7_reserved_phase 0
+
+# Pins and macros
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+source $flow_dir/pins.tcl
+source $flow_dir/macros.tcl
+
+# Taps
+# The checkerboard puts a tap every 50 um in each row, so no cell is more
+# than 25 um from one. Rows cut short by a macro get a tap at each end.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+source $flow_dir/pdn.tcl
+
+# Keep-outs
+# The routing blockages go in after the grid, because pdngen drops every via
+# that meets one, which would leave the edge rails unconnected.
+source $flow_dir/keepouts.tcl
+
+save_stage 2_floorplan
