@@ -270,18 +270,22 @@ register each time a window opens. While it is below 4 the window accumulator
 is held at zero, which also avoids a read and a write of one buffer address in
 one cycle.
 
-The buffer is read eight cycles ahead of the window, so the first errors of a
-window are paired before the wave that opens it has arrived. Let a wave on the
-north pins in cycle ``t`` follow the previous one by ``S`` cycles. If ``S`` is
-below 64, the errors of cycles ``t - 5`` to ``min(t + 2, t + 58 - S)`` are
-paired with the delay in use of the window that this wave closes, and every
-later error with the delay that this wave loads. If ``S`` is 64 or more, or
-the window is the first since the compute reset, every error of the new
-window is paired with the delay that the wave loads. A write of ``DELAY``
-must be performed at least 10 cycles before the wave that is to load it.
-A change of ``D`` while waves run less than 64 cycles apart therefore mixes
-two delays in the first window after it, and software discards the sums of
-that window or changes ``D`` with the waves stopped.
+The buffer is read ahead of the window, so the first errors of a window are
+paired before the wave that opens it has arrived. The exact rule follows. The
+error of cycle ``u`` is paired with the delay that the last wave on the north
+pins in a cycle up to ``u - 3`` loaded. If no wave came in those cycles since
+the compute reset ended, or if that wave came 59 or more cycles before ``u``,
+the error is paired with the ``DELAY`` register as it stands in cycle
+``u - 2``. A write of ``DELAY`` must be performed at least 10 cycles before the
+wave that is to load it.
+
+With waves 64 or more cycles apart the rule gives every error of a window the
+delay that its opening wave loads. With a wave in cycle ``t`` that follows the
+previous one by ``S`` cycles, 8 to 63, the errors of cycles ``t - 5`` to
+``min(t + 2, t + 58 - S)`` keep the delay of the window that this wave closes.
+A change of ``D`` while waves run less than 64 cycles apart therefore mixes two
+delays in the first window after it, and software discards the sums of that
+window or changes ``D`` with the waves stopped.
 
 5.3 Products
 ------------
