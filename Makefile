@@ -90,5 +90,8 @@ ci: $(BUILD_DIR)/5_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_stitch.odb
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_stitch.odb
 
+# Clock tree to GDS and hand-off views
+include flow/backend.mk
+
 clean-layout:
 	rm -f $(BUILD_DIR)/[2-7]_*.odb $(BUILD_DIR)/[2-7]_*.log $(BUILD_DIR)/7_report.txt

@@ -111,3 +111,44 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "M6 to M8 via stacks: $stacks"
+
+# Edge rail vias
+# The VSS rails on the north and south edges lie half outside the core, so
+# pdngen gives them no vias and rows 0 and 383 would float. Each M5 VSS strap
+# gets a stack down to both edge rails. The stacks of two abutted copies land
+# on the same spot and merge.
+set edge_vias [list [$tech findVia VIA12] [$tech findVia VIA23] \
+                    [$tech findVia VIA34] [$tech findVia VIA45]]
+set edge_stacks 0
+set vss_swire [lindex [[$block findNet VSS] getSWires] 0]
+set rails {}
+set straps {}
+foreach box [$vss_swire getWires] {
+  if {[$box isVia]} {
+    continue
+  }
+  switch [[$box getTechLayer] getName] {
+    M2 { lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    M5 { lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+}
+foreach edge_y [list 0 [to_dbu $core_height]] {
+  foreach strap $straps {
+    lassign $strap sx1 sy1 sx2 sy2
+    set xc [expr {($sx1 + $sx2) / 2}]
+    if {$edge_y < $sy1 || $edge_y > $sy2} {
+      continue
+    }
+    foreach rail $rails {
+      lassign $rail rx1 ry1 rx2 ry2
+      if {$edge_y < $ry1 || $edge_y > $ry2 || $xc - 20 < $rx1 || $xc + 20 > $rx2} {
+        continue
+      }
+      foreach via $edge_vias {
+        odb::dbSBox_create $vss_swire $via $xc $edge_y STRIPE
+      }
+      incr edge_stacks
+    }
+  }
+}
+puts "edge rail via stacks: $edge_stacks"

@@ -38,6 +38,9 @@ set pin_depth 0.240
 array set pin_width {M4 0.024 M5 0.024 M6 0.032}
 
 # West edge, north to south
+# Side pins stay on M4. The outline height of 45 groups of 8 rows is a whole
+# number of M4 tracks but not of M6 tracks, so M6 pins would sit off the top
+# level's grid in every other slice of a column.
 # The register port faces the north-west control logic, the bins enter at the
 # band under the banks, and the error bins sit next to the correlator. The
 # clock takes the slot in the middle of the bins.
@@ -72,12 +75,6 @@ foreach name $west_pins {
   } else {
     set y [expr {$clock_y + ($clock_slot - $slot) * $slot_pitch}]
     set layer M4
-    if {$slot % 2} {
-      set y6 [snap_to_track $y $track_offset(M6) $track_pitch(M6)]
-      if {![on_strap $y6 $m6_offset $m6_width $m6_spacing $m6_pitch 0.064]} {
-        set layer M6
-      }
-    }
     set y [snap_to_track $y $track_offset($layer) $track_pitch($layer)]
   }
   place_pin -pin_name $name -layer $layer -location [list 0 $y] \

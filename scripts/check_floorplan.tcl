@@ -330,11 +330,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   switch -regexp -- $name {
-    {^ifft_}     { set side east;  set layers {M4 M6} }
+    {^ifft_}     { set side east;  set layers {M4} }
     {^chain_n_}  { set side north; set layers {M5} }
     {^chain_s_}  { set side south; set layers {M5} }
     {^(fft_|err_|reg_|scan_|test_mode|clk|clk_reg|rst_n|rst_reg_n)} {
-      set side west; set layers {M4 M6}
+      set side west; set layers {M4}
     }
     default      { set side unknown; set layers {} }
   }
