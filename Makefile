@@ -83,15 +83,39 @@ picture: $(BUILD_DIR)/layout.png
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/7_detail.odb scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD_DIR)/7_detail.odb $@
 
-# Continuous integration: bench, the flow through global placement and stitching,
-# the early sign-off run and the floorplan check on the stitched design
+# Continuous integration: bench with mutants and coverage, the flow through
+# global placement and stitching, the early sign-off run and the floorplan check
 ci: $(BUILD_DIR)/5_stitch.odb
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_stitch.odb
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+		--out build/signoff/ci_function -j $(NUM_THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_stitch.odb -j $(NUM_THREADS)
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_stitch.odb
 
 # Clock tree to GDS and hand-off views
 include flow/backend.mk
+
+# Own checks that sign-off does not make
+.PHONY: xprop scan-shift own-checks own-check-faults signoff
+SCAN_DB ?= $(BUILD_DIR)/final.odb
+
+xprop:
+	scripts/xprop_reset.sh
+
+scan-shift: $(SCAN_DB)
+	scripts/scan_shift.sh $(SCAN_DB)
+
+own-checks: xprop scan-shift check-floorplan
+
+# Each own check must fail on a planted fault
+own-check-faults: $(BUILD_DIR)/5_stitch.odb
+	! scripts/xprop_reset.sh --fault
+	! scripts/scan_shift.sh $(BUILD_DIR)/5_stitch.odb --fault swap
+	! scripts/scan_shift.sh $(BUILD_DIR)/5_stitch.odb --fault cut
+
+# Full rebuild of the slice to GDS and views, then sign-off and own checks
+signoff: $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).lef
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
+	$(MAKE) own-checks CHECK_DB=$(BUILD_DIR)/final.odb
 
 clean-layout:
 	rm -f $(BUILD_DIR)/[2-7]_*.odb $(BUILD_DIR)/[2-7]_*.log $(BUILD_DIR)/7_report.txt
