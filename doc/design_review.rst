@@ -39,7 +39,8 @@ The findings, their fixes and their coverage are listed below.
      - The end launches only after a full idle block and a fixed spacing,
        and an armed slice counts as busy (spec 4.6, 6.5).
      - ``test=tokens``, with tokens sent during regeneration, the armed
-       countdown and the crossfade
+       countdown and the crossfade, and the pair bench's ``test=tokens``,
+       in which both slices swap on the same block. Passes.
    * - R2
      - A curvature step of 8,192 units is half a turn at the band edge, so
        the crossfade of the edge bins passed through zero.
@@ -47,29 +48,29 @@ The findings, their fixes and their coverage are listed below.
      - At most 1,024 units a regeneration, 0.17 dB of dip, with tokens
        walking to the target. Only the first swap after a reset is unlimited
        (spec 4.5).
-     - ``test=regen_swap``, a bulk step of 2^20 checked coefficient by
-       coefficient through every crossfade
+     - ``test=regen``, a bulk step of 2^20 checked coefficient by
+       coefficient through every crossfade. Passes.
    * - R3
      - Lanes chose bins by a private block count, which the error source
        could not know, so the correlation averaged to zero.
      - high
      - The lane rule depends only on the cycle index within the block
        (spec 5.1).
-     - ``test=correlator``, with a known residual curvature
+     - ``test=correlator``, with a known residual curvature. Passes.
    * - R4
      - Writing bulk to 64 slices one by one straddled a periodic token about
        half the time and left two bulk values in the chain.
      - medium
      - Bulk and base are pending until a commit token from the end makes
        them live everywhere (spec 6.6).
-     - ``test=commit``
+     - ``test=commit``, and the pair bench's ``test=commit``. Passes.
    * - R5
      - The stated bin latency of 10 disagreed with the nine registers of the
        stage list.
      - low
      - ``L = 9`` exactly (spec 3.2).
      - every bench run checks the latency of every bin, ``test=workload``
-       reports it
+       reports it. Passes.
    * - R6
      - With only ``rst_reg_n`` low, a raw ``reg_req`` crossing into ``clk``
        performed a write, and a requester reset could change the address
@@ -79,7 +80,7 @@ The findings, their fixes and their coverage are listed below.
        register reset, and the bundle is held until the acknowledge falls
        (spec 7).
      - ``test=reset_reg``, reset in mid-transfer and with a request pending,
-       then an access in the first cycle after
+       then an access in the first cycle after. Passes.
    * - R7
      - After a compute reset with ``D`` = 300, the first 300 buffer reads
        returned entries written before the reset, which give false products
@@ -87,7 +88,9 @@ The findings, their fixes and their coverage are listed below.
      - high
      - An entry counts only once ``D`` entries have been written since the
        reset (spec 5.2).
-     - ``test=reset_compute``, also run on the netlist
+     - ``test=correlator`` and ``test=stale``, a compute reset in
+       mid-traffic with ``D`` = 300. Passes on the RTL. The gate-level runs
+       from random and all-ones starts belong to the full sign-off run.
    * - R8
      - An acknowledge already in the ``clk_reg`` synchronizer rose after
        ``rst_n`` had cleared the compute side, and the read returned zero.
@@ -95,13 +98,13 @@ The findings, their fixes and their coverage are listed below.
      - The ``clk_reg`` copy of ``rst_n`` clears the acknowledge path
        (spec 7, interface 9.1).
      - ``test=reset_compute``, ``rst_n`` during a read, then a read in the
-       first cycle after
+       first cycle after. Passes.
    * - R9
      - At base bin 7,936 the bins of one slice straddled the offset wrap, a
        phase error of ``C x 2^15``.
      - medium
      - The low 9 bits of the base bin are ignored (spec 3.1).
-     - ``test=base_bins``, base bins 0, 7,680, 7,936 and -8,192
+     - ``test=regen``, base bins 0, 7,680, 7,936 and -8,192. Passes.
    * - R10
      - Read registers, blender and write buffer needed about 732 um2 of the
        750 um2 of rows in the channel, before repair, the clock tree and the
@@ -136,7 +139,8 @@ The findings, their fixes and their coverage are listed below.
      - Tokens are not applied until ``CONTROL.enable`` is set, and the first
        applied token copies the pending registers and swaps without limit
        (spec 6.7).
-     - ``test=reset_compute``
+     - ``test=commit``, tokens forwarded while unconfigured, then one jump
+       to the programmed curvature. Passes.
    * - S2
      - After its own reset the end could launch again about 700 cycles after
        its first token, because its own first swap skips the crossfade. The
@@ -145,7 +149,8 @@ The findings, their fixes and their coverage are listed below.
      - high
      - Launches are at least 2,175 cycles apart, counted independently of
        the end's swap state (spec 6.5).
-     - ``test=tokens``
+     - ``test=launch``, an end reset in mid-traffic and a spacing of
+       exactly 2,175 cycles. Passes.
    * - S3
      - A commit token lost at a slice in reset never reached the slices to
        its north, and later tokens carried no commit, so they kept the old
@@ -153,7 +158,8 @@ The findings, their fixes and their coverage are listed below.
      - high
      - Every token carries a 4-bit commit number, and a slice copies its
        pending registers when the number differs from its last (spec 6.6).
-     - ``test=commit``
+     - ``test=commit``, and the pair bench's ``test=reset_head``, a commit
+       lost at a slice in reset. Passes.
    * - S4
      - Asynchronous reset assertion reached synchronously reset flops, the
        chain valid flops among them, inside their setup window, and
@@ -164,7 +170,8 @@ The findings, their fixes and their coverage are listed below.
        16 cycles after ``reg_ack`` is blocked, and a minimum pulse is stated
        (spec 8, interface 9.1).
      - ``test=reset_compute`` and ``test=reset_reg``, output edges counted
-       from the pins, and the clock-domain crossing check at sign-off
+       from the pins (passes), and the clock-domain crossing check of the
+       full sign-off run
    * - S5
      - A commit command written while the end was busy had no defined
        outcome. Queued, it could commit a mixture of old and new bulk.
@@ -172,8 +179,9 @@ The findings, their fixes and their coverage are listed below.
      - medium
      - One command is queued and shown by ``commit_busy``, further commands
        are ignored, and software waits for it to clear (interface 7.2, 8.4).
-     - ``test=commit``, and ``test=regport`` for a command in a slice that
-       is not the end
+     - ``test=launch``, a queued command and ``commit_busy``, and
+       ``test=regport`` for a command in a slice that is not the end.
+       Passes.
    * - S6
      - With the head in reset no wave passed, so windows grew for many
        blocks and could wrap. The first new wave then carried all of them to
@@ -181,4 +189,5 @@ The findings, their fixes and their coverage are listed below.
      - high
      - The first wave after a reset, or one more than 64 cycles after the
        previous, adds zero and opens a new window (spec 5.4).
-     - ``test=chain_roles``
+     - ``test=stale``, wave gaps of 63 to 1,000 cycles and the first wave
+       after a reset. Passes.
