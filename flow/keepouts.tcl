@@ -39,6 +39,15 @@ foreach left [lrange $buffers 0 end-1] right [lrange $buffers 1 end] {
   $gap_mouth setSoft
 }
 
+# Edge rows
+# The pins of cells in the outermost rows reach into the seam blockage, and
+# the router could not reach some of them without breaking spacing to it
+# (20 markers in run R03). Those two rows hold only taps and fill.
+set row_height 0.27
+foreach {y1 y2} [list 0 $row_height [expr {$core_height - $row_height}] $core_height] {
+  odb::dbBlockage_create $block 0 [to_dbu $y1] [to_dbu $core_width] [to_dbu $y2]
+}
+
 # Seam blockage
 # Signal routing stays 0.1 um clear of the north and south edges on every
 # signal layer, so no wire meets a wire of the abutted copy. M5 opens only at
