@@ -556,23 +556,27 @@ flush with the north edge then has its origin on a multiple of 0.048 um, and
 its pins, which lie 0.060 + 0.048j um above the origin, fall on the M4 tracks
 at 0.012 + 0.048k um.
 
-The first estimate gives the outline below.
+The outline is computed by the floorplan script from the cell area of the
+synthesized netlist, with the height rounded to the nearest multiple of
+2.16 um. The table gives the plan's first estimate beside the values of the
+one-lane netlist (run R03).
 
-==============================  ==========================================
-Item                            Value
-==============================  ==========================================
-Cell area, first estimate       6,200 um2
-Macro area                      4,236 um2 (2 x 33.25 x 46.8 + 4 x 8.36 x 33.6)
-Core area at 52%                20,069 um2
-Height for width = 2 x height   100.17 um
-Height, rounded up              101.52 um (47 x 2.16 um, 376 rows)
-Width                           203.04 um (3,760 sites of 0.054 um)
-Starting utilization            50.6%
-==============================  ==========================================
+==============================  ====================  ====================
+Item                            First estimate        Run R03
+==============================  ====================  ====================
+Cell area                       6,200 um2             5,731.1 um2
+Macro area                      4,236 um2             4,235.8 um2
+Core area at 52%                20,069 um2            19,166 um2
+Height for width = 2 x height   100.17 um             97.89 um
+Height, rounded                 101.52 um (376 rows)  97.20 um (360 rows)
+Width                           203.04 um             194.40 um
+Starting utilization            50.6%                 52.75%
+==============================  ====================  ====================
 
-The height is rounded up, not down, to keep the utilization at or below 52%.
-The outline is recomputed by the same rule from the cell area of the first
-synthesis, and the run that measured it is recorded in the run records.
+The height of 97.20 um is 45 groups of 8 rows, a whole number of M4 tracks
+(2,025) but not of M6 tracks, so the side pins are on M4 only (section 11.4).
+The outermost row at each edge holds only taps, end caps and fill, because the
+pins of a cell there would reach into the seam blockage of section 11.5.
 
 11.2 Macros
 -----------
@@ -581,25 +585,27 @@ The floorplan follows the bin flow from west to east. The register port, the
 chain unit, the loop filter, the input registers and the correlator sit in the
 west part, the banks in the middle against the north edge, and the eight
 complex multipliers with the output registers in the east part. Macros are
-placed by a script that finds them by query. The starting places for the
-first outline are given below (origins in um from the south-west corner).
+placed by a script that finds them by query. The places in run R03 are given
+below (origins in um from the south-west corner).
 
 ==================  ======  ====================  ============================
 Macro               Orient  Origin (x, y)         Pins face
 ==================  ======  ====================  ============================
-Bank 0              MY      49.92, 54.72          east, into the channel
-Bank 1              R0      103.20, 54.72         west, into the channel
-Delay buffer 0      MY      6.00, 0.00            east
-Delay buffer 1      MY      17.04, 0.00           east
-Delay buffer 2      MY      28.08, 0.00           east
-Delay buffer 3      MY      39.12, 0.00           east
+Bank 0              MY      44.928, 50.400        east, into the channel
+Bank 1              R0      98.496, 50.400        west, into the channel
+Delay buffer 0      MY      47.088, 0.000         east
+Delay buffer 1      MY      62.208, 0.000         east
+Delay buffer 2      MY      77.328, 0.000         east
+Delay buffer 3      MY      92.448, 0.000         east
 ==================  ======  ====================  ============================
 
 Both banks are flush with the north edge and the delay buffer is flush with
-the south edge. Every origin lies on a multiple of 0.048 um, so every macro
-pin is on an M4 track. The delay buffer ends at x = 47.48 um and the banks
-start at 49.92 um, so no two macros meet across an abutted seam. Every macro
-has a 2 um halo, and soft blockages close the channel mouths.
+the south edge, east of the last chain pin, so the chain pins do not crowd
+against the regfile pins. Every origin lies on a multiple of 0.048 um, so every
+macro pin is on an M4 track. The banks leave a channel of 20.318 um. Every
+macro has a halo of 2.16 um by 1.08 um, and soft blockages close the channel
+mouth and the gaps between the regfiles. A bank and a regfile never touch the
+same edge, so no two macros meet across an abutted seam.
 
 11.3 Channel
 ------------
@@ -622,20 +628,20 @@ The pins are placed by edge as listed below.
 =======  =====  =============================================  ===========
 Edge     Pins   Groups                                         Layers
 =======  =====  =============================================  ===========
-West     296    clocks and resets, ``fft``, ``err``, ``reg``,  M4, M6
+West     276    clocks and resets, ``fft``, ``err``, ``reg``,  M4
                 ``scan``
-East     162    ``ifft``, in the bit order of ``fft``          M4, M6
+East     162    ``ifft``, level with their ``fft`` partners    M4
 North    81     ``chain_n``                                    M5
 South    81     ``chain_s``                                    M5
 =======  =====  =============================================  ===========
 
-The west edge has 0.34 um of edge a pin, so M4 and M6 alternate, each with a
-pin about every 0.69 um. Side pins avoid the tracks of the M6 straps. Chain
-pins sit between x = 10 and 40 um on M5 tracks clear of the M5 straps. Every
-north pin has its partner on the south edge at the same offset, layer and
-width, so ``chain_s_sum`` of one slice meets ``chain_n_sum`` of the slice to
-its south at the seam, and ``chain_n_curv`` meets ``chain_s_curv`` of the
-slice to its north.
+The west pins stand 0.24 um apart, five M4 tracks, with ``clk`` at the middle
+of the edge. Each ``ifft`` pin sits level with its ``fft`` pin. Chain pins sit
+from x = 10 um eastward on M5 tracks clear of the M5 straps. Every north pin
+has its partner on the south edge at the same offset, layer and width, so
+``chain_s_sum`` of one slice meets ``chain_n_sum`` of the slice to its south
+at the seam, and ``chain_n_curv`` meets ``chain_s_curv`` of the slice to its
+north.
 
 11.5 Routing layers and seam
 ----------------------------
@@ -676,23 +682,29 @@ drop budget of section 12.5.
 12.1 Cells
 ----------
 
-The cell estimate by unit, before the first synthesis replaces it, is given
-below. Timing repair, the clock tree and hold buffers are expected to add about
-40%, which gives about 45,000 placed cells with two lanes. ``LANES`` is then
-set from 1 to 4 to come nearest 50,000 placed cells.
+The plan's estimate by unit and the cells measured by the first synthesis
+are given below. The per-unit figures were mapped unit by unit at two lanes,
+which inflates them by about 22% against the flat netlist, so they serve only
+to compare units.
 
-========================================  =================
-Unit                                      Synthesized cells
-========================================  =================
-8 complex multipliers with rounding       14,000
-Blender and both read registers           3,500
-Input, alignment and output registers     2,000
-Regenerator with sine and cosine          4,000
-Correlator, 2 lanes                       6,000
-Chain unit and loop filter                1,500
-Register port and synchronizers           1,200
-Total                                     32,200
-========================================  =================
+========================================  ===========  ==================
+Unit                                      Plan         Measured, 2 lanes
+========================================  ===========  ==================
+8 complex multipliers with rounding       14,000       25,248
+Blender and both read registers           3,500        13,970
+Input, alignment and output registers     2,000        2,372
+Regenerator with sine and cosine          4,000        5,033
+Correlator with delay buffer              6,000        15,978
+Chain unit and loop filter                1,500        5,939
+Register port and synchronizers           1,200        982
+Total, flat netlist                       32,200       57,166
+========================================  ===========  ==================
+
+The flat netlist at two lanes placed at 57,834 cells and grew to 60,992 with
+the clock tree and hold repair (runs R01 and R02). One lane saves about 10,000
+cells, so ``LANES`` = 1 is the value nearest 50,000 placed cells. At one lane
+the netlist holds 47,378 cells and placement gives 48,204, and 51,148 after
+the clock tree and repair at global route (run R03).
 
 12.2 Stage timing
 -----------------

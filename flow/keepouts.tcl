@@ -42,10 +42,28 @@ foreach left [lrange $buffers 0 end-1] right [lrange $buffers 1 end] {
 # Edge rows
 # The pins of cells in the outermost rows reach into the seam blockage, and
 # the router could not reach some of them without breaking spacing to it
-# (20 markers in run R03). Those two rows hold only taps and fill.
-set row_height 0.27
-foreach {y1 y2} [list 0 $row_height [expr {$core_height - $row_height}] $core_height] {
-  odb::dbBlockage_create $block 0 [to_dbu $y1] [to_dbu $core_width] [to_dbu $y2]
+# (20 markers in run R03). The free stretches of those two rows are blocked,
+# so they hold only their taps and end caps and, at the end, fill.
+set row_height [to_dbu 0.27]
+foreach {y1 y2} [list 0 $row_height [expr {[to_dbu $core_height] - $row_height}] [to_dbu $core_height]] {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x 0
+  foreach span [lsort -integer -index 0 $fixed] {
+    lassign $span x1 x2
+    if {$x1 > $x} {
+      odb::dbBlockage_create $block $x $y1 $x1 $y2
+    }
+    set x [expr {max($x, $x2)}]
+  }
+  if {$x < [to_dbu $core_width]} {
+    odb::dbBlockage_create $block $x $y1 [to_dbu $core_width] $y2
+  }
 }
 
 # Seam blockage
