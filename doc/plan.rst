@@ -604,8 +604,12 @@ the south edge, east of the last chain pin, so the chain pins do not crowd
 against the regfile pins. Every origin lies on a multiple of 0.048 um, so every
 macro pin is on an M4 track. The banks leave a channel of 20.318 um. Every
 macro has a halo of 2.16 um by 1.08 um, and soft blockages close the channel
-mouth and the gaps between the regfiles. A bank and a regfile never touch the
-same edge, so no two macros meet across an abutted seam.
+mouth and the gaps between the regfiles. The banks (x = 44.9 to 131.7 um)
+and the delay buffer (x = 47.1 to 100.8 um) overlap in x, so in an abutted
+column a regfile of one slice sits against a bank of the next across the seam,
+and the edge pins of both lie inside the 0.1 um seam strip. This is open under
+review finding R12. The planned fix moves the chain pins east of the banks and
+the delay buffer back to the west, clear of the banks.
 
 11.3 Channel
 ------------
