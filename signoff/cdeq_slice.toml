@@ -1,10 +1,13 @@
 include = "signoff/cdeq_slice.limits.toml"
 design = "designs/cdeq_slice.json"
 
+[vars]
+build = "build/cdeq_slice"
+
 [files]
-synth = "build/cdeq_slice/1_synth.v"
-odb = "build/cdeq_slice/final.odb"
-gds = "build/cdeq_slice/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

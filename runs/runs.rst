@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. runs.rst    Table of layout runs of cdeq_slice
+.. ===========================================================================
+
+==================
+cdeq_slice runs
+==================
+
+Each row is one run of the flow, with the stage that it reached. Slack is in
+ps at SS for setup and at FF for hold, with the specification's 5% derates
+and uncertainties. Rows before the clock tree use ideal clocks. Cells count
+every placed instance except taps and fill. The R02 and R04 rows after
+detailed route use extracted parasitics. The records give the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area um2
+   * - R01, 2 lanes
+     - detailed placement
+     - +45.0
+     - 0
+     - not run
+     - 0
+     - not run
+     - 57,834
+     - 7,227.7
+   * - R02, 2 lanes
+     - detailed route
+     - +19.9
+     - 0
+     - -4.5
+     - 0
+     - 0 markers
+     - 60,992
+     - not recorded
+   * - R03, 1 lane
+     - detailed placement
+     - +71.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 48,204
+     - 6,147.8
+   * - R03, 1 lane
+     - clock tree
+     - -1.9
+     - -6.4
+     - +4.3
+     - not run
+     - not run
+     - 51,107
+     - not recorded
+   * - R03, 1 lane
+     - global route
+     - +5.5
+     - 0
+     - +10.2
+     - 0
+     - not run
+     - 51,148
+     - not recorded
+   * - R03, 1 lane
+     - detailed route, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 20 markers
+     - 51,148
+     - not recorded
+   * - R04, 1 lane
+     - GDS and views
+     - +16.0
+     - 0
+     - -7.7
+     - 0
+     - 0 markers
+     - 50,952
+     - not recorded

@@ -18,11 +18,50 @@ for the top-level owner in `doc/integration.rst`.
 
 ## Targets and results
 
-STATUS_TABLE
+The table gives each target of the specification against the figure of the
+run named beside it. Layout figures come from run R04 unless marked, and
+figures that rest on the typical-only SRAM views are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +16.0 ps after extraction | R04 |
+| Hold at FF | slack >= 0 | -7.7 ps, 3 endpoints at bank 0 write data | R04 |
+| Register-port clock | 250 MHz | met (all path groups at +16.0 ps or better) | R04 |
+| Insertion delay at SS | at most 350 ps | 238.6 to 311.7 ps (clk), 111.3 to 178.3 ps (clk_reg) | R04 |
+| SLVT share | at most 32% of cells | 0.3% (155 cells) | R04 |
+| Placed cells | about 50,000 | 50,952 | R04 |
+| Outline | 2:1 at 52% starting utilization | 194.40 x 97.20 um, 52.75% | R04 |
+| Bin throughput | 8 bins a cycle | 8.0 | bench `test=workload` |
+| Bin latency | identical in every slice | 9 cycles, every bin | bench, every run |
+| Chain hop south / north | at most 3 cycles | 3 / 3 | bench `test=workload` |
+| Static IR drop | at most 2% per rail, 1.0% for the slice | not measured | none |
+| DRC and LVS | no class beyond a stock block's | not run | none |
+| Liberty against the extracted macro | within 10 ps | not run | none |
+| Pair seam DRC and chain timing | clean, met | not built | none |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make ci` |
+| Coverage | 90% of lines and branches | 99.65% lines, 98.84% branches | `make ci` |
+
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. The RTL, the bench and the slice flow to a
+routed database are in place; `make ci` passes the sign-off tool's lock,
+design, bench, mutants and coverage checks and its early check on the placed
+database. What stays open is listed in `signoff/pending` with its figure, and
+the run records in `runs/` give the causes:
+
+* The full `signoff run` of the slice has not yet passed (run R04 record).
+* Review finding R12: the banks and the delay buffer overlap in x, so macros
+  of abutted slices meet across the seam, and the seam strip is opened over
+  macro pins on M3 to M5. The fix moves the chain pins east and the delay
+  buffer west.
+* The test top `cdeq_pair` has its RTL, bench and configuration, but no
+  layout, so its seam DRC, chain timing and sign-off run are not done.
+* Static IR drop, DRC, LVS and the Liberty views against the extracted macro
+  have not been measured.
+
+RTL freeze has not been declared.
+
 
 ## Building and testing
 
