@@ -135,7 +135,8 @@ Port                    Width  Dir  Clock  Edge   Meaning
 --------
 
 The scan ports are listed below. ``scan_out`` is tied low in the RTL and
-driven by the chains after scan insertion.
+driven by the last flop of each chain after scan insertion, so its value is
+defined only in shift mode.
 
 ==============  =====  ===  ==============  ====  ============================
 Port            Width  Dir  Clock           Edge  Meaning

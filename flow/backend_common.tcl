@@ -98,3 +98,20 @@ proc with_channel_open {body} {
     [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setMaxDensity $density
   }
 }
+
+# ----------------------------------------------------------------------------
+# Physical-only cells
+# ----------------------------------------------------------------------------
+
+# Names of the filler and tap masters, which the netlists leave out
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}

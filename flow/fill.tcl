@@ -8,12 +8,20 @@ source $flow_dir/backend_common.tcl
 read_db $build_dir/10_droute.odb
 
 # Filler cells
-# Plain fillers only. Decap cells carry M1 shapes that can break spacing to
-# the wires routed before them.
-with_channel_open {
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-  check_placement -verbose
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires already there. The placer matches each gap to the
+# threshold flavour of its neighbours, so every flavour is given.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-global_connect
+# Placement blockages have done their work by now. Fill must go into the
+# halos, the channel and the edge rows as well, and the placement check would
+# take every filler there for a cell inside a blockage, so they are removed.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+filler_placement $fillers
+check_placement -verbose
 
 save_stage 11_fill

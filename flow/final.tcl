@@ -7,12 +7,16 @@ source $flow_dir/backend_common.tcl
 
 read_db $build_dir/11_fill.odb
 
+# Supply pins of every cell added since the floorplan
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # Final database and netlist
 # Both are written ahead of extraction, which drops the router's patches.
-global_connect
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} \
+write_verilog -remove_cells [physical_masters] \
   $build_dir/final.v
 
 # Extracted timing

@@ -8,6 +8,7 @@
 # netlist, parasitics and constraints.
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend_common.tcl
 
 if {[llength $corners] != 1} {
   error "views are written one corner a session, CORNERS holds $corners"
@@ -55,96 +56,98 @@ report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $views_dir/${design}_$corner.lib
 
-if {$corner ne "SS"} {
-  return
-}
+# Shared views, written by the SS session
+if {$corner eq "SS"} {
+  # Netlist and constraints
+  write_verilog -remove_cells [physical_masters] \
+    $views_dir/$design.v
+  write_sdc -no_timestamp $views_dir/$design.sdc
 
-# Netlist and constraints
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} \
-  $views_dir/$design.v
-write_sdc -no_timestamp $views_dir/$design.sdc
+  # Abstract
+  # Every occupied layer is blocked whole, except that M7 stays open on the
+  # tracks reserved for the top level, between the seam strips, and M8 is
+  # blocked only under its straps. M9 carries the supply pins alone.
+  write_abstract_lef -bloat_occupied_layers $views_dir/${design}_occupied.lef
 
-# Abstract
-# Every occupied layer is blocked whole, except that M7 stays open on the
-# tracks reserved for the top level, between the seam strips, and M8 is
-# blocked only under its straps. M9 carries the supply pins alone.
-write_abstract_lef -bloat_occupied_layers $views_dir/${design}_occupied.lef
-
-set dbu        [$block getDbUnitsPerMicron]
-set die        [$block getDieArea]
-set m7_layer   [$tech findLayer M7]
-set m7_spacing [expr {[$m7_layer getSpacing] + [$m7_layer getWidth] / 2}]
-set seam_depth [expr {round(0.1 * $dbu)}]
-set channels {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m7_layer && [$box yMin] == [$die yMin] \
-      && [$box yMax] == [$die yMax]} {
-    lappend channels [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dbu        [$block getDbUnitsPerMicron]
+  set die        [$block getDieArea]
+  set m7_layer   [$tech findLayer M7]
+  set m7_spacing [expr {[$m7_layer getSpacing] + [$m7_layer getWidth] / 2}]
+  set seam_depth [expr {round(0.1 * $dbu)}]
+  set channels {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7_layer && [$box yMin] == [$die yMin] \
+        && [$box yMax] == [$die yMax]} {
+      lappend channels [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
   }
-}
-set channels [lsort -integer $channels]
+  set channels [lsort -integer $channels]
 
-proc lef_rect {x1 y1 x2 y2} {
-  global dbu
-  return [format "       RECT  %.4f %.4f %.4f %.4f ;" \
-    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
-}
-
-set replacement(M7) {}
-set x [$die xMin]
-foreach center $channels {
-  lappend replacement(M7) [lef_rect $x [$die yMin] [expr {$center - $m7_spacing}] [$die yMax]]
-  set x [expr {$center + $m7_spacing}]
-}
-lappend replacement(M7) [lef_rect $x [$die yMin] [$die xMax] [$die yMax]]
-foreach center $channels {
-  foreach {y1 y2} [list [$die yMin] [expr {[$die yMin] + $seam_depth}] \
-      [expr {[$die yMax] - $seam_depth}] [$die yMax]] {
-    lappend replacement(M7) [lef_rect [expr {$center - $m7_spacing}] $y1 \
-      [expr {$center + $m7_spacing}] $y2]
+  proc lef_rect {x1 y1 x2 y2} {
+    global dbu
+    return [format "       RECT  %.4f %.4f %.4f %.4f ;" \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+      [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
   }
-}
 
-set replacement(M8) {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-        lappend replacement(M8) [lef_rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set replacement(M7) {}
+  set x [$die xMin]
+  foreach center $channels {
+    set left  [expr {max([$die xMin], $center - $m7_spacing)}]
+    set right [expr {min([$die xMax], $center + $m7_spacing)}]
+    if {$left > $x} {
+      lappend replacement(M7) [lef_rect $x [$die yMin] $left [$die yMax]]
+    }
+    foreach {y1 y2} [list [$die yMin] [expr {[$die yMin] + $seam_depth}] \
+        [expr {[$die yMax] - $seam_depth}] [$die yMax]] {
+      lappend replacement(M7) [lef_rect $left $y1 $right $y2]
+    }
+    set x $right
+  }
+  if {$x < [$die xMax]} {
+    lappend replacement(M7) [lef_rect $x [$die yMin] [$die xMax] [$die yMax]]
+  }
+
+  set replacement(M8) {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend replacement(M8) [lef_rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
     }
   }
-}
-set replacement(M9) {}
+  set replacement(M9) {}
 
-set source [open $views_dir/${design}_occupied.lef]
-set lines  [split [read $source] \n]
-close $source
-set out [open $views_dir/$design.lef w]
-set in_obs 0
-set skip 0
-foreach line $lines {
-  set trimmed [string trim $line]
-  if {$trimmed eq "OBS"} {
-    set in_obs 1
-  } elseif {$in_obs && $trimmed eq "END"} {
-    set in_obs 0
-    set skip 0
-  } elseif {$in_obs && [regexp {^LAYER (\S+) ;$} $trimmed -> layer_name]} {
-    set skip [info exists replacement($layer_name)]
-    if {$skip} {
-      if {[llength $replacement($layer_name)]} {
-        puts $out $line
-        puts $out [join $replacement($layer_name) \n]
+  set source [open $views_dir/${design}_occupied.lef]
+  set lines  [split [read $source] \n]
+  close $source
+  set out [open $views_dir/$design.lef w]
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    set trimmed [string trim $line]
+    if {$trimmed eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $trimmed eq "END"} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^LAYER (\S+) ;$} $trimmed -> layer_name]} {
+      set skip [info exists replacement($layer_name)]
+      if {$skip} {
+        if {[llength $replacement($layer_name)]} {
+          puts $out $line
+          puts $out [join $replacement($layer_name) \n]
+        }
+        continue
       }
+    } elseif {$skip} {
       continue
     }
-  } elseif {$skip} {
-    continue
+    puts $out $line
   }
-  puts $out $line
+  close $out
+  file delete $views_dir/${design}_occupied.lef
 }
-close $out
-file delete $views_dir/${design}_occupied.lef

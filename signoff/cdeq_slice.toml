@@ -32,12 +32,6 @@ from = ["rst_n", "rst_reg_n"]
 reason = "each reset pin enters only cdeq_reset_sync chains, which synchronize both edges in their own domain"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "rst_reg_n"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both reset pins steady while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.request_reg"]
 reason = "register request flop into clk through cdeq_sync"
