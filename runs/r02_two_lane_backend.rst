@@ -21,15 +21,15 @@ the one-lane design reaches the same stages.
 The table gives the figures that the stage scripts printed. Setup is at SS,
 hold at FF, and latency is the clock arrival at the flops of ``clk`` at SS.
 
-==============================  ======  ==============  =============  ================
-Stage                           Cells   Setup WNS/TNS   Hold WNS/TNS   Latency mean/max
-==============================  ======  ==============  =============  ================
-Tree only                       58,792  +56.3 / 0       -51.5 / -18105  288.6 / 319.0
-After post-tree repair          60,971  +51.4 / 0       +9.4 / 0       288.6 / 319.0
-Global route, repaired          61,013  +6.3 / 0        +10.1 / 0      302.2 / 336.9
-Detailed route                  61,013  0 router markers
-Final, extracted                61,013  +19.9 / 0       -4.5 / -10.0   279.9 / 309.9
-==============================  ======  ==============  =============  ================
+==============================  ======  ==============  ===============  ================
+Stage                           Cells   Setup WNS/TNS   Hold WNS/TNS     Latency mean/max
+==============================  ======  ==============  ===============  ================
+Tree only                       58,792  +56.3 / 0       -51.5 / -18105   288.6 / 319.0
+After post-tree repair          60,971  +51.4 / 0       +9.4 / 0         288.6 / 319.0
+Global route, repaired          61,013  +6.3 / 0        +10.1 / 0        302.2 / 336.9
+Detailed route                  61,013  0 markers       not timed        not timed
+Final, extracted                61,013  +19.9 / 0       -4.5 / -10.0     279.9 / 309.9
+==============================  ======  ==============  ===============  ================
 
 Post-tree repair added 2,179 hold buffers. SLVT cells were 147 (0.24%).
 Global route had no overflow at 18.2% usage, and detailed route ended with no

@@ -20,14 +20,14 @@ The table gives the figures each stage script printed. Setup is at SS and
 hold at FF, with the specification's derates and uncertainties. Latency is
 the clock arrival at the flops of ``clk``.
 
-=====================  ===========  =========  ==========  ==========
-Stage                  Cells        WNS ps     TNS ps      Hold ps
-=====================  ===========  =========  ==========  ==========
-Synthesis              47,378       n/a        n/a         n/a
-Detailed placement     48,204       +71.8      0           not run
-Clock tree, repaired   51,107       -1.9       -6.4        +4.3
-Global route, repaired 51,148       +5.5       0           +10.2
-=====================  ===========  =========  ==========  ==========
+======================  ===========  =========  ==========  ==========
+Stage                   Cells        WNS ps     TNS ps      Hold ps
+======================  ===========  =========  ==========  ==========
+Synthesis               47,378       n/a        n/a         n/a
+Detailed placement      48,204       +71.8      0           not run
+Clock tree, repaired    51,107       -1.9       -6.4        +4.3
+Global route, repaired  51,148       +5.5       0           +10.2
+======================  ===========  =========  ==========  ==========
 
 The outline came out at 194.40 x 97.20 um (360 rows, 45 groups of 8) at
 52.75% utilization, and the floorplan check passed 54 of 54 items. The clock

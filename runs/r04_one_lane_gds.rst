@@ -28,7 +28,7 @@ Stage                          Cells   Setup WNS/TNS   Hold WNS/TNS
 Detailed placement             48,064  not reported    not run
 Clock tree, repaired           50,895  +5.6 / 0        +9.9 / 0
 Global route, repaired         50,952  +7.7 / 0        +10.0 / 0
-Detailed route                 50,952  0 router markers
+Detailed route                 50,952  0 markers       not timed
 Final, extracted               50,952  +16.0 / 0       -7.7 / -30.1
 =============================  ======  ==============  ===============
 
@@ -56,4 +56,48 @@ macro input pins at global route. Neither has been run.
 4 Sign-off
 ==========
 
-SIGNOFF_R04
+The first full sign-off run on this layout failed the placement check on
+21,400 fillers inside the placement blockages, a crossing entry that matched
+nothing, and every gate-level run, because the bench checked ``scan_out``
+tied low. After those fixes (commit be2a936) the fill, final and GDS stages
+were run again on the routed database of this run, and the sign-off command
+was run in full with ``-D build=build/r05 --record``. Its verdict::
+
+   SIGNOFF FAIL cdeq_slice (not signed off): 24 passed; failed: ir, drc,
+   slack, clocks
+
+Every other check passed, among them gatesim (24 of 24 on the synthesized and
+final netlists from three random starts and all ones), equiv, rtl, crossings,
+structure, routing, lvs, grid, electrical, sdc, constrained, exceptions,
+mutants and coverage. The main figures follow.
+
+==========================  ===========================================
+Figure                      Value
+==========================  ===========================================
+Setup slack, SS             +16.0 ps (func), +110.0 ps (shift)
+Hold slack, FF              -7.7 ps (func and shift), 13 endpoints
+Clock latency and skew      282.8 ps mean, 73.1 ps skew, port skew 34.5 ps
+Clock slew at TT            66.4 ps at 11 of 4,746 pins (limit 60)
+Power at TT                 74.2 mW, of which macros 49.7 mW
+Static drop                 VDD 2.27%, VSS 2.36% at the regfiles (limit 1.0%)
+DRC                         30 markers in 4 rules, all on edge-rail vias
+Placed cells                50,952, utilization 57.1% with taps
+==========================  ===========================================
+
+The drop peaks at the delay buffer regfiles, which the grid feeds only
+through the M5 straps that cross their M4 supply bars. The DRC markers all sit
+on the via stacks that join the edge VSS rails: at the south edge the M4-M5
+via pad reaches below the end of the M5 strap (``M5.AUX.3``), and at the north
+edge the stacks break via spacing (``V1.S.1``, ``V3.S.1``, ``V4.S.1-2-3``).
+Each miss is listed in the pending list with its figure.
+
+5 Own checks
+============
+
+The scan shift simulation passed on the routed netlist of this run, with all
+eight chains shifting through and matching the chain list. The four-state
+reset simulation passed on the RTL. The floorplan check on the routed
+database fails four items: the channel density counts the fill cells (98.1%),
+and ``seam_M3`` to ``seam_M5`` report the openings of the seam strip over the
+edge pins of the banks and regfiles.
+

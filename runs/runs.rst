@@ -79,7 +79,7 @@ detailed route use extracted parasitics. The records give the details.
      - 51,148
      - not recorded
    * - R04, 1 lane
-     - GDS and views
+     - GDS, views, sign-off
      - +16.0
      - 0
      - -7.7
