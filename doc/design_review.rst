@@ -113,16 +113,16 @@ The findings, their fixes and their coverage are listed below.
      - Only the read registers and the write buffer stay in the channel,
        about 23% of it. Blender and regenerator sit south of its mouth
        (spec 11.3).
-     - floorplan check at placement (channel density) and the congestion
-       map at global route. Open until those runs pass.
+     - floorplan check at placement (channel density 17.5% against a 35%
+       limit) and global route with no overflow, runs R03 and R04. Closed.
    * - R11
      - With 370 rows a bank flush with the north edge had its pins 0.012 um
        off the M4 tracks, so none could be reached.
      - high
      - The height is a multiple of 8 rows (2.16 um) and every macro origin
        lies on a multiple of 0.048 um (spec 11.1, 11.2).
-     - floorplan check at placement (grid and height) and router violations
-       at the banks. Open until those runs pass.
+     - floorplan check at placement (every bank pin on an M4 track, height
+       a multiple of 8 rows) and zero router markers in run R04. Closed.
    * - R12
      - Signal wires of abutted slices came 0.028 um apart on M6 or met end
        to end, and wide M8 straps near the edge broke their spacing.
@@ -130,7 +130,9 @@ The findings, their fixes and their coverage are listed below.
      - A 0.1 um signal blockage on M2 to M7 along both edges, open only at
        the chain pins, and M8 at least 0.5 um from the edges (spec 11.5,
        11.6).
-     - DRC of the pair's GDS with the seam. Open until that run passes.
+     - DRC of the pair's GDS with the seam. Open: the pair has no layout
+       yet, and in the slice of run R04 the banks and the delay buffer
+       overlap in x, so their edge pins meet across the seam.
    * - S1
      - A slice reset alone took a periodic token before software rewrote
        it, spent its one unlimited swap on a bulk of 0, and then needed about
