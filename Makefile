@@ -94,6 +94,10 @@ ci: $(BUILD_DIR)/5_stitch.odb
 # Clock tree to GDS and hand-off views
 include flow/backend.mk
 
+# Test top and own checks
+include flow/pair/pair.mk
+include flow/checks.mk
+
 # Own checks that sign-off does not make
 .PHONY: xprop scan-shift own-checks own-check-faults signoff
 SCAN_DB ?= $(BUILD_DIR)/final.odb

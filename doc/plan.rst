@@ -546,15 +546,15 @@ mainly in the regenerator, correlator, chain and register groups.
 ------------
 
 The outline is a rectangle twice as wide as tall, sized so that cells and
-macros fill 52% of it at the start. The core spans the full die, so copies
-abut and pins sit on the die edge. The height is a multiple of 8 rows of
-0.27 um, that is of 2.16 um, for two reasons. An even number of rows puts the
-same rail on the north and the south edge, so rails and wells continue across
-an abutted seam. Eight rows (2.16 um) is also the shortest height that is a
-whole number of M4 pitches (45 of 0.048 um). A bank 46.8 um tall (975 pitches)
-flush with the north edge then has its origin on a multiple of 0.048 um, and
-its pins, which lie 0.060 + 0.048j um above the origin, fall on the M4 tracks
-at 0.012 + 0.048k um.
+macros fill 52% of it at the start. The die spans the full outline, so copies
+abut and pins sit on the die edge. The rows stop one row (0.27 um) short of
+the north and south edges. No rail, well or cell therefore meets the abutted
+copy at the seam, the outermost rows hold no cells whose pins would reach into
+the seam blockage of section 11.5, and the macros against the outer rows keep
+their edge pins more than 0.3 um from the seam. The height is a multiple of
+8 rows of 0.27 um, that is of 2.16 um, the shortest height that is a whole
+number of M4 pitches (45 of 0.048 um), so every slice in a column starts on
+the same M4 track.
 
 The outline is computed by the floorplan script from the cell area of the
 synthesized netlist, with the height rounded to the nearest multiple of
@@ -575,8 +575,7 @@ Starting utilization            50.6%                 52.75%
 
 The height of 97.20 um is 45 groups of 8 rows, a whole number of M4 tracks
 (2,025) but not of M6 tracks, so the side pins are on M4 only (section 11.4).
-The outermost row at each edge holds only taps, end caps and fill, because the
-pins of a cell there would reach into the seam blockage of section 11.5.
+The rows run from y = 0.27 to 96.93 um (358 rows).
 
 11.2 Macros
 -----------
@@ -585,31 +584,31 @@ The floorplan follows the bin flow from west to east. The register port, the
 chain unit, the loop filter, the input registers and the correlator sit in the
 west part, the banks in the middle against the north edge, and the eight
 complex multipliers with the output registers in the east part. Macros are
-placed by a script that finds them by query. The places in run R03 are given
+placed by a script that finds them by query. The places in run R06 are given
 below (origins in um from the south-west corner).
 
 ==================  ======  ====================  ============================
 Macro               Orient  Origin (x, y)         Pins face
 ==================  ======  ====================  ============================
-Bank 0              MY      44.928, 50.400        east, into the channel
-Bank 1              R0      98.496, 50.400        west, into the channel
-Delay buffer 0      MY      47.088, 0.000         east
-Delay buffer 1      MY      62.208, 0.000         east
-Delay buffer 2      MY      77.328, 0.000         east
-Delay buffer 3      MY      92.448, 0.000         east
+Bank 0              MY      44.928, 50.112        east, into the channel
+Bank 1              R0      98.496, 50.112        west, into the channel
+Delay buffer 0      MY      47.088, 0.288         east
+Delay buffer 1      MY      62.208, 0.288         east
+Delay buffer 2      MY      77.328, 0.288         east
+Delay buffer 3      MY      92.448, 0.288         east
 ==================  ======  ====================  ============================
 
-Both banks are flush with the north edge and the delay buffer is flush with
-the south edge, east of the last chain pin, so the chain pins do not crowd
-against the regfile pins. Every origin lies on a multiple of 0.048 um, so every
-macro pin is on an M4 track. The banks leave a channel of 20.318 um. Every
-macro has a halo of 2.16 um by 1.08 um, and soft blockages close the channel
-mouth and the gaps between the regfiles. The banks (x = 44.9 to 131.7 um)
-and the delay buffer (x = 47.1 to 100.8 um) overlap in x, so in an abutted
-column a regfile of one slice sits against a bank of the next across the seam,
-and the edge pins of both lie inside the 0.1 um seam strip. This is open under
-review finding R12. The planned fix moves the chain pins east of the banks and
-the delay buffer back to the west, clear of the banks.
+Both banks stand against the top row and the delay buffer on the bottom row,
+east of the last chain pin, so the chain pins do not crowd against the regfile
+pins. Every origin lies on a multiple of 0.048 um, so every macro pin is on an
+M4 track. The banks leave a channel of 20.318 um. Every macro has a halo of
+2.16 um by 1.08 um, and soft blockages close the channel mouth and the gaps
+between the regfiles. The banks (x = 44.9 to 131.7 um) and the delay buffer
+(x = 47.1 to 100.8 um) overlap in x, so in an abutted column a regfile of one
+slice faces a bank of the next across the seam. Their edges stay 0.576 um
+apart and their nearest pins (``rdata_out[0]`` of a regfile, 0.048 um above
+its origin, and ``clk`` of a bank, 0.17 um below its top) 0.79 um apart, with
+the 0.1 um seam blockage of each slice between them.
 
 11.3 Channel
 ------------

@@ -172,9 +172,11 @@ with_channel_open {
 }
 
 # SRAM clock taps
-# Each SRAM clock pin joins the ungated leaf net whose buffer lies nearest to
-# it, so the SRAM is clocked with the registers around it. The two pins of a
-# register file share one leaf.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest ungated leaf buffer, so it is clocked at the
+# level of the registers around it. Hung on that leaf directly, the long wire
+# and the pin load of a register file slowed the leaf to 66 ps of slew at TT
+# (run R04). The two pins of a register file share one tap.
 proc ungated_leaves {clock_net} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -212,6 +214,7 @@ proc ungated_leaves {clock_net} {
 }
 
 set leaves [ungated_leaves $clock_net]
+set tap_offset [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set taken {}
 foreach iterm $sram_clock_pins {
   set macro [$iterm getInst]
@@ -225,9 +228,6 @@ foreach iterm $sram_clock_pins {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    if {[lsearch -exact [dict values $taken] [[$leaf findITerm Y] getNet]] >= 0} {
-      continue
-    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -238,12 +238,24 @@ foreach iterm $sram_clock_pins {
   if {$best eq ""} {
     error "no ungated leaf of the clock tree found for [$macro getName]"
   }
-  set leaf_net [[$best findITerm Y] getNet]
-  $iterm connect $leaf_net
-  dict set taken [$macro getName] $leaf_net
-  puts [format "%s/%s on %s, %.1f um from its buffer" [$macro getName] \
-    [[$iterm getMTerm] getName] [$leaf_net getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set feed_net [[$best findITerm A] getNet]
+  set tap_name "clk_sram_tap_[dict size $taken]"
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $tap_name]
+  set tap_net [odb::dbNet_create $block $tap_name]
+  [$tap findITerm A] connect $feed_net
+  [$tap findITerm Y] connect $tap_net
+  $iterm connect $tap_net
+  set macro_box [$macro getBBox]
+  set tap_x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 \
+    ? [$macro_box xMin] - 2 * $tap_offset : [$macro_box xMax] + $tap_offset}]
+  $tap setLocation $tap_x $pin_y
+  $tap setPlacementStatus PLACED
+  dict set taken [$macro getName] $tap_net
+  puts [format "%s/%s on %s, fed from %s" [$macro getName] \
+    [[$iterm getMTerm] getName] $tap_name [$feed_net getName]]
+}
+with_channel_open {
+  detailed_placement
 }
 
 # Constraints after the tree

@@ -35,15 +35,18 @@ if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
 }
 
 # Outline
-# The core is the die, twice as wide as tall, with a height of whole groups of
-# 8 rows (2.16 um) so that rails, wells and the M4 grid continue across an
-# abutted seam.
+# The outline is twice as wide as tall, with a height of whole groups of 8
+# rows (2.16 um). The rows stop one row short of the north and south edges,
+# so no rail, well or cell meets the abutted copy at the seam, and the macros
+# and the seam blockage keep clear of each other.
 set target_utilization 0.52
 set row_height         0.270
 set height_step        [expr {8 * $row_height}]
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {round(sqrt($core_area / 2) / $height_step) * $height_step}]
 set core_width  [expr {2 * $core_height}]
+set row_y1      $row_height
+set row_y2      [expr {$core_height - $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline    %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
   $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
@@ -52,15 +55,17 @@ puts [format "outline    %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utiliz
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+  -core_area [list 0 $row_y1 $core_width $row_y2] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 read_constraints
 
 # Supply strap pattern
-# Pins and via stacks keep clear of these straps, so they are set here.
+# Pins and via stacks keep clear of these straps, so they are set here. M5
+# has half the M6 pitch, because a rail carries the current of a clock
+# buffer no further than 1.35 um to its strap (the rail has 28 ohm/um).
 set m5_width   0.12
 set m5_spacing 0.072
-set m5_pitch   5.4
+set m5_pitch   2.7
 set m5_offset  0.3
 set m6_width   0.288
 set m6_spacing 0.096
@@ -89,7 +94,7 @@ source $flow_dir/pdn.tcl
 
 # Keep-outs
 # The routing blockages go in after the grid, because pdngen drops every via
-# that meets one, which would leave the edge rails unconnected.
+# that meets one.
 source $flow_dir/keepouts.tcl
 
 save_stage 2_floorplan

@@ -62,77 +62,11 @@ with_channel_open {
 }
 global_route -end_incremental -congestion_report_file $build_dir/9_congestion.rpt
 
-# Seam strips restored, opened at macro pins
-# The macros flush with an edge have pins inside a strip or within spacing of
-# it (rdata_out[0] of each register file lies 0.048 um above the south edge,
-# clk of each bank 0.17 um below the north edge), which leaves them
-# unroutable. The strips on the pin layer and the layers above and below get
-# an opening over each such pin, 0.3 um wider on each side for the escape.
+# Seam strips restored
 foreach strip $seam_strips {
   lassign $strip layer_name x1 y1 x2 y2
   odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
 }
-
-set pin_reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set openings {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$iterm getBBox]
-    if {[$box yMin] < $pin_reach} {
-      lappend openings [list south [expr {[$box xMin] - $pin_reach}] [expr {[$box xMax] + $pin_reach}]]
-    } elseif {[$box yMax] > $die_top - $pin_reach} {
-      lappend openings [list north [expr {[$box xMin] - $pin_reach}] [expr {[$box xMax] + $pin_reach}]]
-    }
-  }
-}
-set openings [lsort -integer -index 1 $openings]
-
-set opened 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  set layer [$box getTechLayer]
-  if {[$layer getName] ni {M3 M4 M5}} {
-    continue
-  }
-  if {[$box yMin] == 0 && [$box yMax] <= $seam_depth} {
-    set edge south
-  } elseif {[$box yMax] == $die_top && [$box yMin] >= $die_top - $seam_depth} {
-    set edge north
-  } else {
-    continue
-  }
-  set cuts {}
-  foreach opening $openings {
-    lassign $opening opening_edge cut_x1 cut_x2
-    if {$opening_edge eq $edge && $cut_x1 < [$box xMax] && $cut_x2 > [$box xMin]} {
-      lappend cuts [list $cut_x1 $cut_x2]
-    }
-  }
-  if {![llength $cuts]} {
-    continue
-  }
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-  odb::dbObstruction_destroy $obstruction
-  set x $x1
-  foreach cut $cuts {
-    lassign $cut cut_x1 cut_x2
-    if {$cut_x1 > $x} {
-      odb::dbObstruction_create $block $layer $x $y1 $cut_x1 $y2
-    }
-    set x [expr {max($x, $cut_x2)}]
-  }
-  if {$x < $x2} {
-    odb::dbObstruction_create $block $layer $x $y1 $x2 $y2
-  }
-  incr opened
-}
-puts "macro pins at the seam: [llength $openings], strips opened: $opened"
 
 check_antennas
 estimate_parasitics -global_routing

@@ -39,33 +39,6 @@ foreach left [lrange $buffers 0 end-1] right [lrange $buffers 1 end] {
   $gap_mouth setSoft
 }
 
-# Edge rows
-# The pins of cells in the outermost rows reach into the seam blockage, and
-# the router could not reach some of them without breaking spacing to it
-# (20 markers in run R03). The free stretches of those two rows are blocked,
-# so they hold only their taps and end caps and, at the end, fill.
-set row_height [to_dbu 0.27]
-foreach {y1 y2} [list 0 $row_height [expr {[to_dbu $core_height] - $row_height}] [to_dbu $core_height]] {
-  set fixed {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box yMin] < $y2 && [$box yMax] > $y1} {
-      lappend fixed [list [$box xMin] [$box xMax]]
-    }
-  }
-  set x 0
-  foreach span [lsort -integer -index 0 $fixed] {
-    lassign $span x1 x2
-    if {$x1 > $x} {
-      odb::dbBlockage_create $block $x $y1 $x1 $y2
-    }
-    set x [expr {max($x, $x2)}]
-  }
-  if {$x < [to_dbu $core_width]} {
-    odb::dbBlockage_create $block $x $y1 [to_dbu $core_width] $y2
-  }
-}
-
 # Seam blockage
 # Signal routing stays 0.1 um clear of the north and south edges on every
 # signal layer, so no wire meets a wire of the abutted copy. M5 opens only at

@@ -46,12 +46,12 @@ if {[llength $banks] != 2 || [llength $buffers] != 4} {
 }
 
 # Coefficient banks
-# Flush with the north edge, facing each other across the channel. The pair
+# Against the top row, facing each other across the channel. The pair
 # sits west of centre so that the multipliers get the east part of the core.
 set channel_width  20.0
 set channel_centre [expr {0.455 * $core_width}]
 lassign [master_size [lindex $banks 0]] bank_width bank_height
-set bank_y  [snap_down [expr {$core_height - $bank_height}] $macro_grid_y]
+set bank_y  [snap_down [expr {$row_y2 - $bank_height}] $macro_grid_y]
 set bank0_x [snap_down [expr {$channel_centre - $channel_width / 2 - $bank_width}] \
   $macro_grid_x]
 set bank1_x [snap_up [expr {$bank0_x + $bank_width + $channel_width}] $macro_grid_x]
@@ -66,14 +66,15 @@ puts [format "banks      x %.3f and %.3f  y %.3f  channel %.3f um" \
   $bank0_x $bank1_x $bank_y [expr {$channel_x2 - $channel_x1}]]
 
 # Delay buffer
-# A row along the south edge, pins facing east towards the returning lane bins.
+# A row on the bottom row, pins facing east towards the returning lane bins.
 # It starts east of the chain pins, so the south chain pins open onto rows.
 set buffer_start_x [expr {[lindex $chain_pin_x end] + 2 * $macro_halo_x}]
 set buffer_gap     6.48
+set buffer_y [snap_up $row_y1 $macro_grid_y]
 set x [snap_down $buffer_start_x $macro_grid_x]
 foreach inst $buffers {
   lassign [master_size $inst] buffer_width buffer_height
-  place_macro -macro_name [$inst getName] -location [list $x 0.0] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation MY
   puts [format "buffer     %-40s x %.3f" [$inst getName] $x]
   set x [snap_up [expr {$x + $buffer_width + $buffer_gap}] $macro_grid_x]
 }

@@ -50,10 +50,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# The macros' M4 supply bars meet the M5 straps that cross them.
+# A register file draws about 12 mA from the 8.4 um of its M4 supply bars.
+# Crossed only by the core straps, one or two M5 straps and a via on each bar
+# carried it, and the drop at the register files was 2.3% (run R04). Straps
+# at 1.08 um over every macro put six to eight of each supply on a register
+# file and about 30 on a bank.
 define_pdn_grid -macro -cells $macro_masters -name sram -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch 1.08 -offset $m5_offset -starts_with GROUND
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
@@ -111,44 +118,3 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "M6 to M8 via stacks: $stacks"
-
-# Edge rail vias
-# The VSS rails on the north and south edges lie half outside the core, so
-# pdngen gives them no vias and rows 0 and 383 would float. Each M5 VSS strap
-# gets a stack down to both edge rails. The stacks of two abutted copies land
-# on the same spot and merge.
-set edge_vias [list [$tech findVia VIA12] [$tech findVia VIA23] \
-                    [$tech findVia VIA34] [$tech findVia VIA45]]
-set edge_stacks 0
-set vss_swire [lindex [[$block findNet VSS] getSWires] 0]
-set rails {}
-set straps {}
-foreach box [$vss_swire getWires] {
-  if {[$box isVia]} {
-    continue
-  }
-  switch [[$box getTechLayer] getName] {
-    M2 { lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-    M5 { lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-  }
-}
-foreach edge_y [list 0 [to_dbu $core_height]] {
-  foreach strap $straps {
-    lassign $strap sx1 sy1 sx2 sy2
-    set xc [expr {($sx1 + $sx2) / 2}]
-    if {$edge_y < $sy1 || $edge_y > $sy2} {
-      continue
-    }
-    foreach rail $rails {
-      lassign $rail rx1 ry1 rx2 ry2
-      if {$edge_y < $ry1 || $edge_y > $ry2 || $xc - 20 < $rx1 || $xc + 20 > $rx2} {
-        continue
-      }
-      foreach via $edge_vias {
-        odb::dbSBox_create $vss_swire $via $xc $edge_y STRIPE
-      }
-      incr edge_stacks
-    }
-  }
-}
-puts "edge rail via stacks: $edge_stacks"

@@ -83,11 +83,13 @@ set height [um [$die dy]]
 
 result outline_ratio [expr {[$die dx] == 2 * [$die dy]}] \
   [format "die %.3f x %.3f um" $width $height]
-result core_is_die [expr {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] \
-  && [$core xMax] == [$die xMax] && [$core yMax] == [$die yMax]}] \
-  "core spans the die, no margin at north and south"
-
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set row_dbu    [expr {round($row_height * $dbu)}]
+result core_rows [expr {[$core xMin] == [$die xMin] && [$core xMax] == [$die xMax] \
+  && [$core yMin] == [$die yMin] + $row_dbu && [$core yMax] == [$die yMax] - $row_dbu}] \
+  [format "rows from %.3f to %.3f um, one row clear of the north and south edges" \
+    [um [$core yMin]] [um [$core yMax]]]
+
 set rows [expr {$height / $row_height}]
 result height_rows [expr {abs($rows - round($rows)) < 1e-6 && \
   int(round($rows)) % $rows_per_step == 0}] \
@@ -167,8 +169,14 @@ if {[llength $banks] == 2} {
   lassign $banks west_bank east_bank
   result bank_orientation [expr {[$west_bank getOrient] eq "MY" && [$east_bank getOrient] eq "R0"}] \
     "[$west_bank getName] [$west_bank getOrient] (pins east), [$east_bank getName] [$east_bank getOrient] (pins west)"
-  result bank_north [expr {[[$west_bank getBBox] yMax] == [$die yMax] && \
-    [[$east_bank getBBox] yMax] == [$die yMax]}] "both banks flush with the north edge"
+  set top_gaps {}
+  foreach bank $banks {
+    lappend top_gaps [expr {[$core yMax] - [[$bank getBBox] yMax]}]
+  }
+  result bank_north [expr {[tcl::mathfunc::min {*}$top_gaps] >= 0 \
+    && [tcl::mathfunc::max {*}$top_gaps] < round($m4_pitch * $dbu)}] \
+    [format "both banks against the top row, %s um below it" \
+      [lmap gap $top_gaps {um $gap}]]
   set channel_x1 [[$west_bank getBBox] xMax]
   set channel_x2 [[$east_bank getBBox] xMin]
   set channel_y1 [[$west_bank getBBox] yMin]
@@ -180,13 +188,14 @@ set orientations {}
 set south 1
 foreach inst $buffers {
   lappend orientations [$inst getOrient]
-  if {[[$inst getBBox] yMin] != [$die yMin]} {
+  set gap [expr {[[$inst getBBox] yMin] - [$core yMin]}]
+  if {$gap < 0 || $gap >= round($m4_pitch * $dbu)} {
     set south 0
   }
 }
 result buffer_orientation [expr {[llength $buffers] > 0 && [lsort -unique $orientations] eq "MY"}] \
   "delay buffer orientations $orientations (pins east)"
-result buffer_south $south "delay buffer macros flush with the south edge"
+result buffer_south $south "delay buffer macros on the bottom row"
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -272,8 +281,8 @@ if {[info exists channel_x1]} {
     }
   }
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP" \
-        || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] \
+        || [[$inst getMaster] getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
