@@ -53,6 +53,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model
+# The model is written without the SDC's 5% derates, which the top applies
+# to the model's arcs again. With them, the clock-to-output arcs at SS came
+# out 14.8 ps slower than the extracted block.
+unset_timing_derate
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $views_dir/${design}_$corner.lib
 
