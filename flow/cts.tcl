@@ -176,7 +176,9 @@ with_channel_open {
 # net that feeds the nearest ungated leaf buffer, so it is clocked at the
 # level of the registers around it. Hung on that leaf directly, the long wire
 # and the pin load of a register file slowed the leaf to 66 ps of slew at TT
-# (run R04). The two pins of a register file share one tap.
+# (run R04). The two pins of a register file share one tap. The buffer and
+# its net must not share a name, or a SPEF reader takes the net's nodes for
+# the buffer's pins.
 proc ungated_leaves {clock_net} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -239,9 +241,10 @@ foreach iterm $sram_clock_pins {
     error "no ungated leaf of the clock tree found for [$macro getName]"
   }
   set feed_net [[$best findITerm A] getNet]
-  set tap_name "clk_sram_tap_[dict size $taken]"
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $tap_name]
-  set tap_net [odb::dbNet_create $block $tap_name]
+  set tap_index [dict size $taken]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
+    clkbuf_sram_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block clknet_sram_tap_$tap_index]
   [$tap findITerm A] connect $feed_net
   [$tap findITerm Y] connect $tap_net
   $iterm connect $tap_net
@@ -252,7 +255,7 @@ foreach iterm $sram_clock_pins {
   $tap setPlacementStatus PLACED
   dict set taken [$macro getName] $tap_net
   puts [format "%s/%s on %s, fed from %s" [$macro getName] \
-    [[$iterm getMTerm] getName] $tap_name [$feed_net getName]]
+    [[$iterm getMTerm] getName] [$tap_net getName] [$feed_net getName]]
 }
 with_channel_open {
   detailed_placement
