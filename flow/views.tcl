@@ -23,12 +23,14 @@ set tech  [ord::get_db_tech]
 
 # Constraints for the models
 # The SDC's driving cell on the clock port would be counted into every arc of
-# the model, so the views are written from a copy without it.
+# the model, so the views are written from a copy without it. The copy also
+# leaves out the 5% derates, which the top applies to the model's arcs.
 set views_sdc $views_dir/${design}_views.sdc
 set source [open $::env(SDC_FUNC)]
 set copy   [open $views_sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
+  set command [lindex [split [string trim $line]] 0]
+  if {$command ni {set_driving_cell set_timing_derate}} {
     puts $copy $line
   }
 }
@@ -53,10 +55,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model
-# The model is written without the SDC's 5% derates, which the top applies
-# to the model's arcs again. With them, the clock-to-output arcs at SS came
-# out 14.8 ps slower than the extracted block.
-unset_timing_derate
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $views_dir/${design}_$corner.lib
 
