@@ -108,13 +108,14 @@ xprop:
 scan-shift: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
-own-checks: xprop scan-shift check-floorplan
+own-checks: xprop scan-shift check-floorplan check-views check-slvt check-insertion
 
 # Each own check must fail on a planted fault
 own-check-faults: $(BUILD_DIR)/5_stitch.odb
 	! scripts/xprop_reset.sh --fault
 	! scripts/scan_shift.sh $(BUILD_DIR)/5_stitch.odb --fault swap
 	! scripts/scan_shift.sh $(BUILD_DIR)/5_stitch.odb --fault cut
+	$(MAKE) own-check-faults-more
 
 # Full rebuild of the slice to GDS and views, then sign-off and own checks
 signoff: $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).lef

@@ -1,3 +1,45 @@
 # ============================================================================
 # checks.mk : own checks on the slice and the pair
 # ============================================================================
+
+PAIR_BUILD_DIR  ?= build/cdeq_pair
+CHECKS_DIR      ?= $(BUILD_DIR)/checks
+PAIR_CHECKS_DIR ?= $(PAIR_BUILD_DIR)/checks
+
+# The checks read finished builds and never start one, so they have no file
+# prerequisites. Each fails when an input is missing.
+.PHONY: check-views check-slvt check-insertion pair-flat-timing own-check-faults-more
+
+# Liberty views at SS, TT and FF against the extracted netlist
+check-views:
+	scripts/check_views.sh $(BUILD_DIR) --out $(CHECKS_DIR)/views --threads $(NUM_THREADS)
+
+# SLVT share of the placed standard cells
+check-slvt:
+	scripts/check_slvt.sh $(BUILD_DIR) --out $(CHECKS_DIR) --threads $(NUM_THREADS)
+
+# Clock insertion delay at SS
+check-insertion:
+	scripts/check_insertion.sh $(BUILD_DIR) --sdc $(SDC_FUNC) --out $(CHECKS_DIR) \
+		--threads $(NUM_THREADS)
+
+# Flat timing of the pair, setup at SS and hold at FF in both modes
+pair-flat-timing:
+	scripts/pair_flat_timing.sh --pair $(PAIR_BUILD_DIR) --slice $(BUILD_DIR) \
+		--out $(PAIR_CHECKS_DIR) --threads $(NUM_THREADS)
+
+# Each check must fail on a planted fault. The view comparison is first shown
+# to pass against its own model, so that its fault run fails on the fault.
+# The pair's fault runs in the one session that passes without it.
+own-check-faults-more:
+	scripts/check_views.sh $(BUILD_DIR) --corners SS --self --out $(CHECKS_DIR)/views \
+		--threads $(NUM_THREADS)
+	! scripts/check_views.sh $(BUILD_DIR) --corners SS --fault --out $(CHECKS_DIR)/views \
+		--threads $(NUM_THREADS)
+	! scripts/check_slvt.sh $(BUILD_DIR) --fault --out $(CHECKS_DIR) --threads $(NUM_THREADS)
+	! scripts/check_insertion.sh $(BUILD_DIR) --sdc $(SDC_FUNC) --fault --out $(CHECKS_DIR) \
+		--threads $(NUM_THREADS)
+	scripts/pair_flat_timing.sh --pair $(PAIR_BUILD_DIR) --slice $(BUILD_DIR) --modes func \
+		--corners SS --out $(PAIR_CHECKS_DIR) --threads $(NUM_THREADS)
+	! scripts/pair_flat_timing.sh --pair $(PAIR_BUILD_DIR) --slice $(BUILD_DIR) --modes func \
+		--corners SS --fault seam --out $(PAIR_CHECKS_DIR) --threads $(NUM_THREADS)
