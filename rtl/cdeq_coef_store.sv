@@ -188,11 +188,23 @@ module cdeq_coef_store (
     assign bank_valid  = valid[active];
 
     // Checks
+    // The power-on state is random until the first reset, so the checks
+    // start with it.
+`ifndef SYNTHESIS
+    logic checking = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            checking <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst && checking) begin
             apply_when_idle: assert (!(apply && (regenerating || armed || crossfading)));
             bank_single_access: assert ((read_bank & write_bank) == 2'b00);
         end
     end
+`endif
 
 endmodule
