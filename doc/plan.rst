@@ -664,9 +664,10 @@ The grid has the following layers.
 ========  =========================  =========================================
 Layer     Shape                      Rule
 ========  =========================  =========================================
-M1, M2    rails on every row         continue across the seam
-M5, M6    straps, 5.4 um pitch       M5 crosses the macros and meets their
-                                     M4 supply pins
+M1, M2    rails on every row         end one row short of the seam
+M5        straps, 2.7 um pitch       1.08 um pitch over the macros, where they
+                                     meet the M4 supply bars
+M6        straps, 5.4 um pitch       joined to M5 at every crossing
 M8        straps, east to west       at least 0.5 um from the north and south
                                      edges
 M9        straps, north to south     full height, same x in every slice
@@ -768,6 +769,186 @@ ports keep the slice prefixes with the instance after them, ``u0`` for
 ``test_mode`` are shared. The pair's own ``chain_n_*`` ports are the north
 ports of ``u_north`` and its ``chain_s_*`` ports the south ports of
 ``u_south``. A ring of rows around the pair holds its port buffers and clock
-root. Its testbench runs the upper instance as head and the lower as end.
+roots. Its testbench runs the upper instance as head and the lower as end.
 Flat timing of the pair reads the final netlists and parasitics of both
 slices.
+
+13.1 Floorplan and ring
+-----------------------
+
+Both slices are placed R0 and read as hard macros from their abstract. The
+ring is 8.64 um wide on every side. That width is the smallest that keeps both
+slice origins on the grids of section 11 and of the integration notes: it is
+160 placement sites, a whole number of M5, M7 and M9 pitches, and four groups
+of 8 rows. The cells need far less, since 1,034 buffers take 76 um2 of the
+6,060 um2 of free rows, so the width is set by the grids and by one supply
+strap pair in each side ring. The resulting outline is given below.
+
+==========================  ====================================
+Item                        Value
+==========================  ====================================
+Die                         211.68 x 211.68 um
+``u_south`` origin          (8.64, 8.64) um
+``u_north`` origin          (8.64, 105.84) um
+Seam                        y = 105.84 um
+Core                        die less 0.54 um at north and south
+Row halo at the slices      0.54 um north and south, 1.08 um
+                            west and east
+Taps                        240 taps and 1,560 end caps
+==========================  ====================================
+
+The core stops two rows short of the north and south die edges so that the
+outermost rails get vias. The halo keeps the ring's rails and cells off the
+slices' edge rails and leaves the side pins to the router.
+
+13.2 Pins
+---------
+
+Each port that feeds one slice pin takes that pin's layer, width and offset on
+the facing die edge, so every port net runs straight across the ring through
+one buffer. The positions are read from the slice abstract. The edges are
+listed below.
+
+============================================  ======  ==========================
+Ports                                         Layer   Position on the die edge
+============================================  ======  ==========================
+``fft``, ``err``, ``reg``, ``rst``, ``scan``  M4      west, level with the slice
+                                                      pin fed
+``clk``                                       M4      west, on the M4 track at
+                                                      the seam
+``scan_en``, ``test_mode``                    M4      west, 0.48 and 0.96 um
+                                                      above ``clk``
+``clk_reg``                                   M4      west, 0.96 um below
+                                                      ``clk``
+``ifft``                                      M4      east, level with the slice
+                                                      pin
+``chain_n_*``                                 M5      north, at the x of
+                                                      ``u_north``'s pins
+``chain_s_*``                                 M5      south, at the x of
+                                                      ``u_south``'s pins
+============================================  ======  ==========================
+
+Every port has one ``BUFx2_ASAP7_75t_R`` in the ring, 1,032 in all, and
+``scan_en`` and ``test_mode`` each drive both slices from one buffer. The 81
+chain nets at the seam have no wire. ``u_north``'s south pins land on
+``u_south``'s north pins, and the flow stops if any of them does not abut.
+
+13.3 Clock
+----------
+
+Each clock has one sink pin in each slice, and the two pins of a clock lie at
+the same height in their slices. One ``BUFx12f_ASAP7_75t_R`` root per clock
+sits 4 um from the west edge, halfway between its two pins, and drives both.
+For ``clk`` that point is the seam (pins at y = 57.228 and 154.428 um), and
+for ``clk_reg`` it is y = 130.548 um (pins at 81.948 and 179.148 um). No tree
+builder runs, since it would buffer the two branches differently. The
+arrivals at the slice pins after extraction are given below, late at SS and
+early at FF.
+
+=============  ===============  ===============
+Pin            ``u_north``      ``u_south``
+=============  ===============  ===============
+``clk``        59.0 / 31.5 ps   56.2 / 29.1 ps
+``clk_reg``    73.2 / 37.1 ps   78.6 / 41.7 ps
+=============  ===============  ===============
+
+The chain paths across the seam see the 2.8 ps difference of ``clk`` in
+addition to the slices' own insertion delays, which are equal by section
+12.4.
+
+13.4 Power grid and bumps
+-------------------------
+
+The pair's grid feeds the ring rows and joins the slices' M9 supply pins. It
+has the layers below.
+
+=======  ========================  =========  =======  =====================
+Layer    Shape                     Width      Pitch    Extent
+=======  ========================  =========  =======  =====================
+M1, M2   rails                     0.018 um   0.54 um  ring rows
+M5       straps, north to south    0.12 um    5.4 um   ring
+M6       straps, east to west      0.288 um   5.4 um   ring
+M7       straps, north to south    0.544 um   10.8 um  ring
+M8       straps, east to west      1.6 um     10.8 um  full width, VDD
+M8       straps, east to west      1.28 um    10.8 um  full width, VSS
+M9       three straps a pin        2.0 um     3.0 um   full height
+=======  ========================  =========  =======  =====================
+
+Each M9 supply pin of a slice gets a group of three pair straps 3.0 um apart,
+the middle one over the pin, so the groups repeat at the slice's 21.6 um pitch
+and alternate VDD and VSS every 10.8 um. The deck allows no M9 wider than
+2.0 um, and three straps carry 3.75 times the metal of the 1.6 um pin. The
+pattern continues into the side rings, which adds a VSS strap in the west ring
+and a VDD strap in the east ring. The M8 straps lie in the gaps between the
+slice's own M8 straps, each as wide as the 1.0 um spacing of wide M8 allows,
+and are joined by vias to every M9 strap and slice M9 pin of their net that
+they cross. Both positions are read from the slice abstract.
+
+The pair is fed from bumps with 16 um pads, each centred on one group of M9
+straps over a slice. The bump rows are given below, in die coordinates.
+
+=====  ============================  ==========================================
+Net    x of the pad centres          y of the rows
+=====  ============================  ==========================================
+VDD    14.04 + 21.6k um, k = 0..8    32.94, 81.54, 130.14, 178.74 um
+VSS    24.84 + 21.6k um, k = 0..8    8.64, 57.24, 105.84, 154.44, 203.04 um
+=====  ============================  ==========================================
+
+That gives 36 VDD and 45 VSS bumps. The rows of one net are 48.6 um apart and
+those of the other net lie halfway between them. Sign-off feeds each net at 15
+points under each pad, five along each strap of the group, 3 um apart. With
+each slice taken at its recorded 74.2 mW, sign-off reads a static drop of
+1.43% on VDD and 0.16% on VSS, so VDD exceeds the pair's 1.0% share of
+section 12.5. Sign-off applies each slice's power as a whole and reports the
+drop at the slice's centre, which lies on a VSS bump row and 24.3 um from the
+nearest VDD row. The figure is an estimate, since the slice's power rests on
+the typical-only SRAM views.
+
+13.5 Flow
+---------
+
+Each stage is an OpenROAD script of its own that saves a database, driven by
+``flow/pair/pair.mk``. The slice views come from ``SLICE_DIR``, which names the
+folder of a slice run. The stages are listed below.
+
+==================  ===================  ====================================
+Target              Result               Work
+==================  ===================  ====================================
+``pair-synth``      ``1_synth.v``        Yosys, the slice as a Liberty cell
+``pair-floorplan``  ``2_floorplan.odb``  outline, slices, rows, taps, pins
+                                         and grid
+``pair-place``      ``3_place.odb``      port buffers, placement
+``pair-cts``        ``4_cts.odb``        clock roots
+``pair-groute``     ``5_groute.odb``     global route, electrical repair
+``pair-droute``     ``6_droute.odb``     detailed route on M2 to M7
+``pair-final``      ``final.odb``        fill, DEF, netlist, extraction
+``pair-gds``        ``final.gds``        GDS with the slice layout merged in
+``pair-signoff``                         ``signoff run`` on the final layout
+==================  ===================  ====================================
+
+13.6 Timing at the seam and the ports
+-------------------------------------
+
+The chain paths across the seam are timed from the slices' Liberty views with
+the extracted pair wiring. Their worst slacks are given below.
+
+============================================  ============  ===========
+Path                                          Setup, SS     Hold, FF
+============================================  ============  ===========
+``u_north`` ``chain_s_sum*`` to ``u_south``   +539.4 ps     +103.9 ps
+``u_south`` ``chain_n_c*`` to ``u_north``     +606.7 ps     +81.5 ps
+============================================  ============  ===========
+
+The southbound paths carry the partial sum and the northbound ones the
+curvature, count and commit bits of the token.
+
+The port budgets of the pair are those of the slice. The pair has no
+registers of its own, so sign-off counts its port delays from the ideal clock
+edge rather than from the slices' registers, which lie some 180 ps (FF) to
+280 ps (SS) later. Input hold and output setup then read that insertion delay
+as a miss at every clocked port, and no buffering in the ring can recover it.
+
+No design rule marker at the seam comes from a shape of the pair. With the
+slice views of run R04, the markers there lie on the slices' own edge-rail via
+stacks at y = 105.82 and 105.83 um, in the same four rules that the slice
+shows at its north and south edges.
