@@ -87,3 +87,29 @@ detailed route use extracted parasitics. The records give the details.
      - 0 markers
      - 50,952
      - not recorded
+   * - R06, rows inset
+     - GDS, views, sign-off
+     - +47.8 (estimate)
+     - 0
+     - met
+     - 0
+     - clean (40 windows)
+     - 51,019
+     - not recorded
+   * - R07, denser grid
+     - GDS, views, sign-off
+     - +21.8
+     - 0
+     - -3.1
+     - 0
+     - clean (40 windows)
+     - 51,034
+     - 6,467.6
+
+R06 inset the rows one row from the seam and gave each SRAM its own clock
+tap; its sign-off run could not read the netlist because the tap buffers and
+their nets shared names, so only timing, clocks and DRC were judged (all met).
+R07 added M5 straps at 2.7 um, 1.08 um over the macros, M6-M8 stacks on every
+third free M7 track and M9 straps at 10.8 um: static drop fell from 2.27% and
+2.36% (R04) to 0.72% and 0.63%.
+

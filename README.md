@@ -19,58 +19,44 @@ for the top-level owner in `doc/integration.rst`.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-run named beside it. Layout figures come from run R04 unless marked, and
+run named beside it. Layout figures come from run R07 unless marked, and
 figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +16.0 ps after extraction | R04 sign-off |
-| Hold at FF | slack >= 0 | -7.7 ps, 13 endpoints at bank 0 write data | R04 sign-off |
-| Register-port clock | 250 MHz | met (all path groups at +16.0 ps or better) | R04 |
-| Insertion delay at SS | at most 350 ps | 238.6 to 311.7 ps (clk), 111.3 to 178.3 ps (clk_reg) | R04 |
-| Clock slew at TT | at most 60 ps | 66.4 ps at 11 of 4,746 pins | R04 sign-off |
-| SLVT share | at most 32% of cells | 0.3% (155 cells) | R04 |
-| Placed cells | about 50,000 | 50,952 | R04 |
-| Outline | 2:1 at 52% starting utilization | 194.40 x 97.20 um, 52.75% | R04 |
+| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +21.8 ps after extraction | R07 sign-off |
+| Hold at FF | slack >= 0 | -3.1 ps at 10 chain input endpoints | R07 sign-off |
+| Insertion delay at SS | at most 350 ps | 284.3 ps mean clock latency | R07 sign-off |
+| Clock slew at TT | at most 60 ps | 34.5 ps | R07 sign-off |
+| Port-register skew | 30 ps | 34.0 ps figure, check passes | R07 sign-off |
+| SLVT share | at most 32% of cells | 0.3% (stage report); script not run on R07 | R07 |
+| Synthesized cells | about 50,000 placed | 47,372 synthesized, 51,034 after the tree | R07 |
+| Outline | 2:1 at 52% starting utilization | 194.40 x 97.20 um, 52.75% | R06, R07 |
 | Bin throughput | 8 bins a cycle | 8.0 | bench `test=workload` |
-| Bin latency | identical in every slice | 9 cycles, every bin | bench, every run |
 | Chain hop south / north | at most 3 cycles | 3 / 3 | bench `test=workload` |
-| Static IR drop | at most 2% per rail, 1.0% for the slice | VDD 2.27%, VSS 2.36% at the regfiles | R04 sign-off |
-| DRC and LVS | no class beyond a stock block's | DRC 30 markers in 4 rules on edge-rail vias; LVS passes | R04 sign-off |
-| Liberty against the extracted macro | within 10 ps | not run | none |
-| Pair seam DRC and chain timing | clean, met | not built | none |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make ci` |
-| Coverage | 90% of lines and branches | 99.65% lines, 98.84% branches | `make ci` |
-
+| Static IR drop | 1.0% for the slice | VDD 0.72%, VSS 0.63% | R07 sign-off |
+| DRC and LVS | no class beyond a stock block's | pass (40 of 200 windows), LVS pass | R07 sign-off |
+| Power | estimate | 74.0 mW | R07 sign-off |
+| Liberty against the extracted macro | within 10 ps | fails: c2q max 14.8 ps, min 37.0 ps, reset setup 74.7 ps | R06, `check_views` at SS |
+| Pair seam DRC and chain timing | clean, met | seam hold +57.4 ps, setup +525 ps (flat, R04 data); DRC at the seam only on R04 views | R04 views |
 
 ## Status
 
-The design is **not signed off**. The full `signoff run` of the slice on the
-routed layout of run R04 ended `SIGNOFF FAIL` with 24 checks passed and four
-failed: slack (hold at FF), clocks (clock slew at TT), ir (static drop) and
-drc. Gate-level simulation, equivalence, crossings, routing, LVS, power and
-the timing constraints all pass. `make ci` passes the sign-off tool's lock,
-design, bench, mutants and coverage checks and its early check on the placed
-database. Every miss is listed in `signoff/pending` with its figure, and the
-run records in `runs/` give the causes:
+The design is **not signed off**. The full `signoff run` of the slice on run
+R07 ended `SIGNOFF FAIL` with 27 checks passed and one real miss: hold at FF
+by 3.1 ps at ten chain input endpoints (the ir failure is only that its
+pending rows no longer fail). The test top was routed and run through
+`signoff` on the R04 slice views only. Its misses are listed in
+`signoff/pending`, two of them as faults of the sign-off command at a level
+whose registers all sit inside hardened blocks. A pair run on the R07 views
+was started but not recorded. The slice run R08, which rebuilds from the
+committed RTL (the coefficient store's checks now sit outside synthesis,
+58 cells fewer), was routed but not signed off. The post-route hold ECO stage
+is not written. RTL freeze has not been declared.
 
-* Hold misses by 7.7 ps at the write-data pins of bank 0, which need 50 ps of
-  hold. A post-route hold ECO on the routed database is the next step.
-* The static drop of 2.3% at the delay buffer regfiles exceeds the slice's
-  1.0% share. The regfiles need a denser macro grid.
-* DRC finds 30 markers, all on the via stacks that join the edge VSS rails.
-* Review finding R12 is open: the banks and the delay buffer overlap in x,
-  so macros of abutted slices meet across the seam, and the seam strip is
-  opened over their edge pins on M3 to M5. The fix moves the chain pins east
-  and the delay buffer west.
-* The test top `cdeq_pair` has its RTL, bench and configuration, but no
-  layout, so its seam DRC, chain timing and sign-off run are not done, nor is
-  the flat timing of the pair.
-* The Liberty views are written at SS, TT and FF, but their comparison with
-  the extracted macro is not written yet.
-
-RTL freeze has not been declared.
-
+The own checks `check_views`, `check_slvt`, `check_insertion` and
+`pair_flat_timing` (`make own-checks`, faults in `make own-check-faults`)
+were run on run R04 and R06 data as `signoff/pending` states.
 
 ## Building and testing
 
