@@ -84,11 +84,13 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/7_detail.odb scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD_DIR)/7_detail.odb $@
 
 # Continuous integration: bench with mutants and coverage, the flow through
-# global placement and stitching, the early sign-off run and the floorplan check
+# global placement and stitching, the early sign-off runs of both levels and
+# the floorplan check
 ci: $(BUILD_DIR)/5_stitch.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 		--out build/signoff/ci_function -j $(NUM_THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_stitch.odb -j $(NUM_THREADS)
+	$(MAKE) pair-ci-early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_stitch.odb
 
 # Clock tree to GDS and hand-off views
@@ -117,10 +119,17 @@ own-check-faults: $(BUILD_DIR)/5_stitch.odb
 	! scripts/scan_shift.sh $(BUILD_DIR)/5_stitch.odb --fault cut
 	$(MAKE) own-check-faults-more
 
-# Full rebuild of the slice to GDS and views, then sign-off and own checks
+# Full rebuild of both levels to GDS, then sign-off and own checks at each.
+# Every step runs even after a miss; the target fails at the end if any did.
+SIGNOFF_DIR ?= build/signoff
 signoff: $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).lef
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
-	$(MAKE) own-checks CHECK_DB=$(BUILD_DIR)/final.odb
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/slice_full \
+		-j $(NUM_THREADS) || status=1; \
+	$(MAKE) pair-gds pair-picture SLICE_DIR=$(BUILD_DIR) || status=1; \
+	$(MAKE) pair-signoff SLICE_DIR=$(BUILD_DIR) PAIR_SIGNOFF=$(SIGNOFF_DIR)/pair_full || status=1; \
+	$(MAKE) -k own-checks pair-flat-timing CHECK_DB=$(BUILD_DIR)/final.odb || status=1; \
+	exit $$status
 
 clean-layout:
 	rm -f $(BUILD_DIR)/[2-7]_*.odb $(BUILD_DIR)/[2-7]_*.log $(BUILD_DIR)/7_report.txt

@@ -65,11 +65,22 @@ $(PAIR_BUILD_DIR)/final.gds: $(PAIR_BUILD_DIR)/final.odb flow/pair/gds.py $(SLIC
 $(PAIR_BUILD_DIR)/layout.png: $(PAIR_BUILD_DIR)/final.odb scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $(PAIR_BUILD_DIR)/final.odb $@
 
+# CI: the bench, and early sign-off on a netlist with the slice as a black box
+PAIR_CI_DIR ?= build/cdeq_pair_ci
+.PHONY: pair-ci-early
+pair-ci-early:
+	@mkdir -p $(PAIR_CI_DIR) $(PAIR_CI_DIR)/no_views
+	signoff run signoff/cdeq_pair.toml --only lock,design,bench --out build/signoff/ci_pair_function \
+		-D build=$(PAIR_CI_DIR) -D slice=$(PAIR_CI_DIR)/no_views -j $(NUM_THREADS)
+	PAIR_BUILD_DIR=$(PAIR_CI_DIR) yosys -c flow/pair/synth_ports.tcl -q -l $(PAIR_CI_DIR)/1_synth.log
+	signoff run signoff/cdeq_pair.toml --early $(PAIR_CI_DIR)/1_synth.v \
+		-D build=$(PAIR_CI_DIR) -D slice=$(PAIR_CI_DIR)/no_views -j $(NUM_THREADS)
+
 # Sign-off, early on the placed database and in full on the final one
 pair-early: $(PAIR_BUILD_DIR)/3_place.odb
 	signoff run signoff/cdeq_pair.toml --early $(PAIR_BUILD_DIR)/3_place.odb \
-		-D slice=$(SLICE_DIR) -j $(NUM_THREADS)
+		-D build=$(PAIR_BUILD_DIR) -D slice=$(SLICE_DIR) -j $(NUM_THREADS)
 
 pair-signoff: $(PAIR_BUILD_DIR)/final.gds
 	signoff run signoff/cdeq_pair.toml --out $(PAIR_SIGNOFF) \
-		-D slice=$(SLICE_DIR) -j $(NUM_THREADS)
+		-D build=$(PAIR_BUILD_DIR) -D slice=$(SLICE_DIR) -j $(NUM_THREADS)
