@@ -424,8 +424,9 @@ Pin             Enters reset                             Leaves reset
                 ``g + 2``, compute registers cleared     from edge ``h + 2``,
                 from ``clk`` edge ``e + 18``             compute side from
                                                          ``clk`` edge ``f + 2``
-``rst_reg_n``   request flop and ``reg_ack`` cleared     runs from ``clk_reg``
-                from ``clk_reg`` edge ``g + 2``          edge ``h + 2``
+``rst_reg_n``   request flop, ``reg_ack`` and            runs from ``clk_reg``
+                ``reg_rdata`` cleared from ``clk_reg``   edge ``h + 2``
+                edge ``g + 2``
 ==============  =======================================  =====================
 
 Here ``e`` and ``f`` are the first ``clk`` edges that sample ``rst_n`` low and

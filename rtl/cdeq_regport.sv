@@ -104,9 +104,9 @@ module cdeq_regport (
   end
 
   always_ff @(posedge clk_reg) begin
-    if (rst_compute_reg) begin
+    if (ack_clear) begin
       reg_rdata <= '0;
-    end else if (ack_seen & ~reg_ack & ~hold_we & ~rst_reg) begin
+    end else if (ack_seen & ~reg_ack & ~hold_we) begin
       reg_rdata <= read_data;
     end
   end
