@@ -5,7 +5,7 @@
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}],
   "reset": {"port": "rst_u0_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_u1_n", "active": "low", "sync": false}, {"port": "rst_reg_u0_n", "active": "low", "sync": false}, {"port": "rst_reg_u1_n", "active": "low", "sync": false}],
-  "bench": {"top": "cdeq_pair_tb", "files": ["tb/cdeq_model_pkg.sv", "tb/pair/cdeq_pair_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 5, "plusargs": ["+test=workload", "+test=tokens", "+test=commit", "+test=reset_head", "+test=reset_end"]},
+  "bench": {"top": "cdeq_pair_tb", "files": ["tb/cdeq_model_pkg.sv", "tb/pair/cdeq_pair_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 5, "plusargs": ["+test=workload", "+test=tokens", "+test=commit", "+test=reset_head", "+test=reset_end", "+test=end_north", "+test=relay", "+test=reset_south"]},
   "spec": "doc/plan.rst",
   "model": "tb/cdeq_model_pkg.sv",
   "macros": ["cdeq_slice", "fakeram7_64x256", "fakeregfile_128x64"],
