@@ -758,6 +758,22 @@ pins and the pair or top level 1.0% from its bumps. The analysis assumes
 5 mW for each ``fakeram7_64x256`` and 3 mW for each ``fakeregfile_128x64``,
 22 mW in all, with the activity of the sustained workload for the cells.
 
+12.6 Hold closure
+-----------------
+
+Hold is repaired after the clock tree and again at global route with a
+margin of 10 ps, on estimated wires. The extracted wires of the routed block
+read some paths shorter, most of all the chain inputs, whose port budgets
+leave the least hold room. A post-route stage therefore extracts the routed
+block and repairs hold at FF on those parasitics with a margin of 12 ps. The
+stage legalizes only the new cells and routes every signal net again on its
+guides, since a detailed route that kept the old wires stopped on pins without
+an access point. That route moves the wires a little, so the margin must
+cover the change as well as the block's hold in the test top's flat timing.
+At a margin of 6 ps one SRAM write-data pin came out at -2.4 ps after the
+route (run R09); at 12 ps the worst hold after the route was +8.7 ps with
+167 buffers added.
+
 13 Test top
 ===========
 

@@ -10,11 +10,12 @@ VIEWS_DIR        = $(BUILD_DIR)/views
 BACKEND_OPENROAD = CORNERS="$(BACKEND_CORNERS)" openroad -exit -no_init -threads $(NUM_THREADS)
 BACKEND_COMMON   = flow/common.tcl flow/backend_common.tcl $(SDC_FUNC)
 
-.PHONY: cts groute droute fill final gds views
+.PHONY: cts groute droute eco fill final gds views
 
 cts:    $(BUILD_DIR)/8_cts.odb
 groute: $(BUILD_DIR)/9_groute.odb
 droute: $(BUILD_DIR)/10_droute.odb
+eco:    $(BUILD_DIR)/10_eco.odb
 fill:   $(BUILD_DIR)/11_fill.odb
 final:  $(BUILD_DIR)/final.odb
 gds:    $(BUILD_DIR)/final.gds
@@ -32,8 +33,17 @@ $(BUILD_DIR)/9_groute.odb: $(BUILD_DIR)/8_cts.odb $(BACKEND_COMMON) flow/global_
 $(BUILD_DIR)/10_droute.odb: $(BUILD_DIR)/9_groute.odb $(BACKEND_COMMON) flow/detail_route.tcl
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/10_droute.log flow/detail_route.tcl
 
+# Hold ECO on the extracted routed block
+$(BUILD_DIR)/10_droute.spef: $(BUILD_DIR)/10_droute.odb flow/common.tcl flow/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ openroad -exit -no_init -threads $(NUM_THREADS) \
+		-log $(BUILD_DIR)/10_extract.log flow/extract.tcl
+
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_droute.odb $(BUILD_DIR)/10_droute.spef \
+		$(BACKEND_COMMON) flow/eco.tcl
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/10_eco.log flow/eco.tcl
+
 # Filler cells
-$(BUILD_DIR)/11_fill.odb: $(BUILD_DIR)/10_droute.odb $(BACKEND_COMMON) flow/fill.tcl
+$(BUILD_DIR)/11_fill.odb: $(BUILD_DIR)/10_eco.odb $(BACKEND_COMMON) flow/fill.tcl
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/11_fill.log flow/fill.tcl
 
 # Final database, DEF, netlist and extracted timing
