@@ -57,7 +57,6 @@ proc on_grid {value offset pitch} {
 
 # Targets
 set target_utilization 0.52
-set utilization_band   0.01
 set rows_per_step      8
 set channel_width      20.0
 set channel_tolerance  0.5
@@ -110,11 +109,27 @@ set synth_property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 if {$synth_property eq "NULL"} {
   result utilization 0 "the database holds no synthesized cell area"
 } else {
+  # Heights come in steps of 8 rows, so the utilization moves in steps of
+  # about 2% here. The outline must be the 2:1 one of the two heights around
+  # the 52% size whose utilization lies nearer 52%.
   set synth_area [$synth_property getValue]
   set utilization [expr {($synth_area + $macro_area) / ($width * $height)}]
-  result utilization [near $utilization $target_utilization $utilization_band] \
-    [format "%.2f %% at floorplan (cells %.1f um2, macros %.1f um2), %.2f %% placed" \
-      [expr {100 * $utilization}] $synth_area $macro_area \
+  set step [expr {$rows_per_step * $row_height}]
+  set ideal [expr {sqrt(($synth_area + $macro_area) / $target_utilization / 2)}]
+  set best_height 0
+  set best_distance 1.0
+  foreach candidate [list [expr {floor($ideal / $step) * $step}] [expr {ceil($ideal / $step) * $step}]] {
+    set distance [expr {abs(($synth_area + $macro_area) / (2 * $candidate * $candidate) - $target_utilization)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_height $candidate
+      set best_utilization [expr {($synth_area + $macro_area) / (2 * $candidate * $candidate)}]
+    }
+  }
+  result utilization [near $height $best_height 1e-3] \
+    [format "%.2f %% at floorplan (cells %.1f um2, macros %.1f um2), nearest to 52 %% is a height of %.2f um at %.2f %%, %.2f %% placed" \
+      [expr {100 * $utilization}] $synth_area $macro_area $best_height \
+      [expr {100 * $best_utilization}] \
       [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 }
 

@@ -128,6 +128,13 @@ foreach line [split $text \n] {
   if {[regexp {^\s*source\s} $line]} {
     continue
   }
+  # A model's setup arc counts the capture clock latency, which the
+  # reset ports' set_max_delay -ignore_clock_latency leaves out. Both sides
+  # time the reset ports as plain inputs instead, so that they compare the
+  # same quantity.
+  if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency\s+-from\s+\[get_ports\s} $line]} {
+    continue
+  }
   regsub -all {\[at_mean_arrival\s+(\w+)\]} $line {[list -clock \1]} line
   lappend lines $line
 }
