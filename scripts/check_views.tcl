@@ -128,11 +128,11 @@ foreach line [split $text \n] {
   if {[regexp {^\s*source\s} $line]} {
     continue
   }
-  # A model's setup arc counts the capture clock latency, which the
-  # reset ports' set_max_delay -ignore_clock_latency leaves out. Both sides
-  # time the reset ports as plain inputs instead, so that they compare the
-  # same quantity.
-  if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency\s+-from\s+\[get_ports\s} $line]} {
+  # A model's setup arc counts the capture clock latency, which a
+  # set_max_delay -ignore_clock_latency leaves out. Both sides time the
+  # reset ports and the inputs that cross to the other clock as plain paths
+  # instead, so that they compare the same quantity.
+  if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $line]} {
     continue
   }
   regsub -all {\[at_mean_arrival\s+(\w+)\]} $line {[list -clock \1]} line
