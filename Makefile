@@ -128,7 +128,8 @@ signoff: $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).lef
 		-j $(NUM_THREADS) || status=1; \
 	$(MAKE) pair-gds pair-picture SLICE_DIR=$(BUILD_DIR) || status=1; \
 	$(MAKE) pair-signoff SLICE_DIR=$(BUILD_DIR) PAIR_SIGNOFF=$(SIGNOFF_DIR)/pair_full || status=1; \
-	$(MAKE) -k own-checks pair-flat-timing CHECK_DB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) -k own-checks pair-flat-timing CHECK_DB=$(BUILD_DIR)/10_eco.odb \
+		PAIR_BUILD_DIR=build/cdeq_pair || status=1; \
 	exit $$status
 
 clean-layout:

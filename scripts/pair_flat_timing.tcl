@@ -158,6 +158,8 @@ note [format "%-5s worst slack %8.2f ps, total negative slack %10.2f ps" $check 
 if {$worst < 0} {
   lappend failures [format "%s slack %.2f ps" $check $worst]
 }
+report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $work_dir/worst_${mode}_$corner.rpt
 
 # Unconstrained endpoints
 set report $work_dir/check_setup_${mode}_$corner.txt

@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole die at the same pitch. That puts one more VSS strap in the west ring
 # and one more VDD strap in the east ring. M9 carries the slices' whole
 # current from the bumps, so each slice pin gets a group of three pair
-# straps. The deck allows no M9 wider than 2.0 um, and wide M9 needs 1.0 um
-# of spacing.
+# straps where the pins leave room, else one. The deck allows no M9 wider
+# than 2.0 um, and wide M9 needs 1.0 um of spacing.
 set m9_boxes {}
 foreach mterm [$slice_master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -40,8 +40,14 @@ set m9_starts [expr {$m9_steps % 2 == 0 ? $first_type : \
   ($first_type eq "POWER" ? "GROUND" : "POWER")}]
 set m9_strap_width 2.0
 set m9_group_step  3.0
-puts [format "M9 straps  3 x %.3f um on %.3f um pins, pitch %.3f um, first at %.3f um (%s)" \
-  $m9_strap_width $m9_width $m9_pitch $m9_offset $m9_starts]
+set m9_spacing     1.0
+if {$m9_pitch / 2 >= 2 * $m9_group_step + $m9_strap_width + $m9_spacing} {
+  set m9_group {-1 0 1}
+} else {
+  set m9_group {0}
+}
+puts [format "M9 straps  %d x %.3f um on %.3f um pins, pitch %.3f um, first at %.3f um (%s)" \
+  [llength $m9_group] $m9_strap_width $m9_width $m9_pitch $m9_offset $m9_starts]
 
 # M8 straps
 # Pair straps run in the gaps between the slice's own M8 straps, which are
@@ -60,6 +66,7 @@ set m8_spacing   1.05
 set m8_period    [expr {double([lindex $m8_bands 2 0] - [lindex $m8_bands 0 0]) / $dbu}]
 set core_y       [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set m8_offsets   {}
+set m8_slice_offsets {}
 set m8_widths    {}
 foreach lower [lrange $m8_bands 0 1] upper [lrange $m8_bands 1 2] {
   set gap [expr {double([lindex $upper 0] - [lindex $lower 1]) / $dbu}]
@@ -69,6 +76,7 @@ foreach lower [lrange $m8_bands 0 1] upper [lrange $m8_bands 1 2] {
   }
   set centre [expr {$ring + double([lindex $lower 1] + [lindex $upper 0]) / 2 / $dbu}]
   lappend m8_offsets [expr {fmod($centre - $core_y, $m8_period)}]
+  lappend m8_slice_offsets [expr {fmod($centre - $ring, $m8_period)}]
   lappend m8_widths $width
 }
 puts [format "M8 straps  pitch %.3f um, VSS %.2f um wide at %.3f um, VDD %.2f um wide at %.3f um" \
@@ -95,7 +103,7 @@ set m9_first_net [expr {$m9_starts eq "POWER" ? "VDD" : "VSS"}]
 set m9_other_net [expr {$m9_starts eq "POWER" ? "VSS" : "VDD"}]
 foreach net_name [list $m9_first_net $m9_other_net] \
         centre [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]] {
-  foreach step {-1 0 1} {
+  foreach step $m9_group {
     set offset [expr {$centre + $step * $m9_group_step}]
     if {$offset - $m9_strap_width / 2 < 0} {
       continue
@@ -112,17 +120,24 @@ add_pdn_connect -grid ring -layers {M7 M8}
 add_pdn_connect -grid ring -layers {M8 M9} -cut_pitch 0.114
 
 # Slice grid
-# The outer straps of each group over the slices, and vias from the pair's
-# M8 straps to them and to the slices' M9 supply pins
+# The outer straps of each group over the slices, if any, and vias from the
+# pair's M8 straps to them and to the slices' M9 supply pins
 define_pdn_grid -macro -cells cdeq_slice -name slice -voltage_domains CORE \
   -grid_over_boundary
 foreach net_name [list $m9_first_net $m9_other_net] \
         centre [list [expr {$m9_offset - $ring}] [expr {$m9_offset - $ring + $m9_pitch / 2}]] {
-  foreach step {-1 1} {
+  foreach step [lsearch -all -inline -not $m9_group 0] {
     set offset [expr {fmod($centre + $step * $m9_group_step + $m9_pitch, $m9_pitch)}]
     add_pdn_stripe -grid slice -layer M9 -width $m9_strap_width -pitch $m9_pitch \
       -offset $offset -nets $net_name
   }
+}
+# The slice is not a whole number of M8 periods tall, so the ring's M8
+# straps miss the gaps of u_north. Each slice gets M8 straps of its own in
+# its gaps, which over u_south lie on the ring's.
+foreach net_name {VSS VDD} offset $m8_slice_offsets width $m8_widths {
+  add_pdn_stripe -grid slice -layer M8 -width $width -pitch $m8_period \
+    -offset $offset -nets $net_name
 }
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
@@ -130,8 +145,8 @@ pdngen
 
 # M9 straps on the slice pins
 # pdngen keeps its straps off the slices' M9 pins and ends the others at
-# their last via, so every strap of a group over the slices is drawn again
-# here from die edge to die edge, the middle one over the pin. The bumps then
+# their last via, so every strap over the slices is drawn again here from
+# die edge to die edge, the middle one of a group over the pin. The bumps then
 # land on the pair's own wires wherever they sit.
 set m9_layer [[ord::get_db_tech] findLayer M9]
 set m9_half  [expr {[to_dbu $m9_strap_width] / 2}]
@@ -143,7 +158,7 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
     if {$strap_type ne $type} {
       continue
     }
-    foreach step {-1 0 1} {
+    foreach step $m9_group {
       set centre [expr {[to_dbu $ring] + ($x1 + $x2) / 2 + $step * [to_dbu $m9_group_step]}]
       foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m9_layer \
