@@ -558,24 +558,28 @@ the same M4 track.
 
 The outline is computed by the floorplan script from the cell area of the
 synthesized netlist, with the height rounded to the nearest multiple of
-2.16 um. The table gives the plan's first estimate beside the values of the
-one-lane netlist (run R03).
+2.16 um. Since the height moves in steps of 8 rows, the utilization moves in
+steps of about 2%, and the outline is the one of the two neighbouring heights
+whose utilization lies nearer 52%. The table gives the plan's first estimate
+beside the values of the one-lane netlist in run R03 and of the signed-off
+netlist in run R10.
 
-==============================  ====================  ====================
-Item                            First estimate        Run R03
-==============================  ====================  ====================
-Cell area                       6,200 um2             5,731.1 um2
-Macro area                      4,236 um2             4,235.8 um2
-Core area at 52%                20,069 um2            19,166 um2
-Height for width = 2 x height   100.17 um             97.89 um
-Height, rounded                 101.52 um (376 rows)  97.20 um (360 rows)
-Width                           203.04 um             194.40 um
-Starting utilization            50.6%                 52.75%
-==============================  ====================  ====================
+==============================  ====================  ====================  ====================
+Item                            First estimate        Run R03               Run R10
+==============================  ====================  ====================  ====================
+Cell area                       6,200 um2             5,731.1 um2           5,832.8 um2
+Macro area                      4,236 um2             4,235.8 um2           4,235.8 um2
+Core area at 52%                20,069 um2            19,166 um2            19,363 um2
+Height for width = 2 x height   100.17 um             97.89 um              98.39 um
+Height, rounded                 101.52 um (376 rows)  97.20 um (360 rows)   99.36 um (368 rows)
+Width                           203.04 um             194.40 um             198.72 um
+Starting utilization            50.6%                 52.75%                50.99%
+==============================  ====================  ====================  ====================
 
-The height of 97.20 um is 45 groups of 8 rows, a whole number of M4 tracks
-(2,025) but not of M6 tracks, so the side pins are on M4 only (section 11.4).
-The rows run from y = 0.27 to 96.93 um (358 rows).
+In run R10 the lower height of 97.20 um would give 53.29%, further from 52%.
+The height of 99.36 um is 46 groups of 8 rows, a whole number of M4 tracks
+(2,070) but not of M6 tracks, so the side pins are on M4 only (section 11.4).
+The rows run from y = 0.27 to 99.09 um (366 rows).
 
 11.2 Macros
 -----------
@@ -584,18 +588,18 @@ The floorplan follows the bin flow from west to east. The register port, the
 chain unit, the loop filter, the input registers and the correlator sit in the
 west part, the banks in the middle against the north edge, and the eight
 complex multipliers with the output registers in the east part. Macros are
-placed by a script that finds them by query. The places in run R06 are given
+placed by a script that finds them by query. The places in run R10 are given
 below (origins in um from the south-west corner).
 
 ==================  ======  ====================  ============================
 Macro               Orient  Origin (x, y)         Pins face
 ==================  ======  ====================  ============================
-Bank 0              MY      44.928, 50.112        east, into the channel
-Bank 1              R0      98.496, 50.112        west, into the channel
-Delay buffer 0      MY      47.088, 0.288         east
-Delay buffer 1      MY      62.208, 0.288         east
-Delay buffer 2      MY      77.328, 0.288         east
-Delay buffer 3      MY      92.448, 0.288         east
+Bank 0              MY      47.088, 52.272        east, into the channel
+Bank 1              R0      100.656, 52.272       west, into the channel
+Delay buffer 0      MY      50.976, 0.288         east
+Delay buffer 1      MY      66.096, 0.288         east
+Delay buffer 2      MY      81.216, 0.288         east
+Delay buffer 3      MY      96.336, 0.288         east
 ==================  ======  ====================  ============================
 
 Both banks stand against the top row and the delay buffer on the bottom row,
@@ -603,8 +607,8 @@ east of the last chain pin, so the chain pins do not crowd against the regfile
 pins. Every origin lies on a multiple of 0.048 um, so every macro pin is on an
 M4 track. The banks leave a channel of 20.318 um. Every macro has a halo of
 2.16 um by 1.08 um, and soft blockages close the channel mouth and the gaps
-between the regfiles. The banks (x = 44.9 to 131.7 um) and the delay buffer
-(x = 47.1 to 100.8 um) overlap in x, so in an abutted column a regfile of one
+between the regfiles. The banks (x = 47.1 to 133.9 um) and the delay buffer
+(x = 51.0 to 104.7 um) overlap in x, so in an abutted column a regfile of one
 slice faces a bank of the next across the seam. Their edges stay 0.576 um
 apart and their nearest pins (``rdata_out[0]`` of a regfile, 0.048 um above
 its origin, and ``clk`` of a bank, 0.17 um below its top) 0.79 um apart, with
@@ -803,14 +807,14 @@ strap pair in each side ring. The resulting outline is given below.
 ==========================  ====================================
 Item                        Value
 ==========================  ====================================
-Die                         211.68 x 211.68 um
+Die                         216.00 x 216.00 um
 ``u_south`` origin          (8.64, 8.64) um
-``u_north`` origin          (8.64, 105.84) um
-Seam                        y = 105.84 um
+``u_north`` origin          (8.64, 108.00) um
+Seam                        y = 108.00 um
 Core                        die less 0.54 um at north and south
 Row halo at the slices      0.54 um north and south, 1.08 um
                             west and east
-Taps                        240 taps and 1,560 end caps
+Taps                        240 taps and 1,592 end caps
 ==========================  ====================================
 
 The core stops two rows short of the north and south die edges so that the
@@ -855,20 +859,20 @@ chain nets at the seam have no wire. ``u_north``'s south pins land on
 Each clock has one sink pin in each slice, and the two pins of a clock lie at
 the same height in their slices. One ``BUFx12f_ASAP7_75t_R`` root per clock
 sits 4 um from the west edge, halfway between its two pins, and drives both.
-For ``clk`` that point is the seam (pins at y = 57.228 and 154.428 um), and
-for ``clk_reg`` it is y = 130.548 um (pins at 81.948 and 179.148 um). No tree
+For ``clk`` that point is the seam (pins at y = 58.332 and 157.692 um), and
+for ``clk_reg`` it is y = 132.732 um (pins at 83.052 and 182.412 um). No tree
 builder runs, since it would buffer the two branches differently. The
-arrivals at the slice pins after extraction are given below, late at SS and
-early at FF.
+arrivals at the slice pins after extraction in the pair of run R10 are given
+below, late at SS and early at FF.
 
 =============  ===============  ===============
 Pin            ``u_north``      ``u_south``
 =============  ===============  ===============
-``clk``        59.0 / 31.5 ps   56.2 / 29.1 ps
-``clk_reg``    73.2 / 37.1 ps   78.6 / 41.7 ps
+``clk``        53.4 / 27.3 ps   50.1 / 24.3 ps
+``clk_reg``    78.7 / 41.5 ps   77.3 / 40.3 ps
 =============  ===============  ===============
 
-The chain paths across the seam see the 2.8 ps difference of ``clk`` in
+The chain paths across the seam see the 3.3 ps difference of ``clk`` in
 addition to the slices' own insertion delays, which are equal by section
 12.4.
 
@@ -885,40 +889,46 @@ M1, M2   rails                     0.018 um   0.54 um  ring rows
 M5       straps, north to south    0.12 um    5.4 um   ring
 M6       straps, east to west      0.288 um   5.4 um   ring
 M7       straps, north to south    0.544 um   10.8 um  ring
-M8       straps, east to west      1.6 um     10.8 um  full width, VDD
-M8       straps, east to west      1.28 um    10.8 um  full width, VSS
-M9       three straps a pin        2.0 um     3.0 um   full height
+M8       straps, east to west      1.6 um     10.8 um  each slice and the
+                                                       side rings, VDD
+M8       straps, east to west      1.28 um    10.8 um  each slice and the
+                                                       side rings, VSS
+M9       one strap a pin           2.0 um     5.4 um   full height
 =======  ========================  =========  =======  =====================
 
-Each M9 supply pin of a slice gets a group of three pair straps 3.0 um apart,
-the middle one over the pin, so the groups repeat at the slice's 21.6 um pitch
-and alternate VDD and VSS every 10.8 um. The deck allows no M9 wider than
-2.0 um, and three straps carry 3.75 times the metal of the 1.6 um pin. The
-pattern continues into the side rings, which adds a VSS strap in the west ring
-and a VDD strap in the east ring. The M8 straps lie in the gaps between the
-slice's own M8 straps, each as wide as the 1.0 um spacing of wide M8 allows,
-and are joined by vias to every M9 strap and slice M9 pin of their net that
-they cross. Both positions are read from the slice abstract.
+Each M9 supply pin of a slice gets one 2.0 um pair strap over it. The slice's
+pins alternate VDD and VSS every 5.4 um, which leaves no room for the groups
+of three straps that the slices before run R07, with pins every 10.8 um,
+could take. The deck allows no M9 wider than 2.0 um. The pattern continues
+into the side rings, which adds a VSS strap in the west ring and a VDD strap
+in the east ring. The M8 straps lie in the gaps between the slice's own M8
+straps, each as wide as the 1.0 um spacing of wide M8 allows, and are joined
+by vias to every M9 strap and slice M9 pin of their net that they cross. The
+slice is 99.36 um tall, not a whole number of the 10.8 um M8 period, so each
+slice gets M8 straps of its own in its gaps, and the side rings straps in
+the ring's phase. Both positions are read from the slice abstract.
 
-The pair is fed from bumps with 16 um pads, each centred on one group of M9
-straps over a slice. The bump rows are given below, in die coordinates.
+The pair is fed from bumps with 16 um pads, each centred on one M9 strap of
+its net over a slice. The bump rows are given below, in die coordinates.
 
 =====  ============================  ==========================================
 Net    x of the pad centres          y of the rows
 =====  ============================  ==========================================
 VDD    14.04 + 21.6k um, k = 0..8    32.94, 81.54, 130.14, 178.74 um
-VSS    24.84 + 21.6k um, k = 0..8    8.64, 57.24, 105.84, 154.44, 203.04 um
+VSS    30.24 + 21.6k um, k = 0..8    8.64, 57.24, 105.84, 154.44, 203.04 um
 =====  ============================  ==========================================
 
 That gives 36 VDD and 45 VSS bumps. The rows of one net are 48.6 um apart and
-those of the other net lie halfway between them. Sign-off feeds each net at 15
-points under each pad, five along each strap of the group, 3 um apart. With
-each slice taken at its recorded 74.2 mW, sign-off reads a static drop of
-1.43% on VDD and 0.16% on VSS, so VDD exceeds the pair's 1.0% share of
-section 12.5. Sign-off applies each slice's power as a whole and reports the
-drop at the slice's centre, which lies on a VSS bump row and 24.3 um from the
-nearest VDD row. The figure is an estimate, since the slice's power rests on
-the typical-only SRAM views.
+those of the other net lie halfway between them. Sign-off feeds each net at 5
+points along the strap under each pad, 3 um apart. With each slice taken at
+its recorded 74.5 mW, sign-off reads a static drop of 1.28% on VDD and 0.50%
+on VSS in the pair of run R10, so VDD exceeds the pair's 1.0% share of
+section 12.5. Sign-off applies each slice's power at one node near its
+centre. That node lies 1.1 um from a VSS bump row and 24.3 um from the
+nearest VDD row, and reads 8.9 mV on VDD. Rows of both nets 12.15 um either
+side of each slice centre were also tried and gave 1.32% and 1.17%. The
+figure is an estimate, since the slice's power rests on the typical-only SRAM
+views.
 
 13.5 Flow
 ---------
@@ -946,14 +956,25 @@ Target              Result               Work
 -------------------------------------
 
 The chain paths across the seam are timed from the slices' Liberty views with
-the extracted pair wiring. Their worst slacks are given below.
+the extracted pair wiring. Their worst slacks in the pair of run R10 are
+given below, beside those of the flat timing of both slices' netlists and
+parasitics (``make pair-flat-timing``).
 
-============================================  ============  ===========
-Path                                          Setup, SS     Hold, FF
-============================================  ============  ===========
-``u_north`` ``chain_s_sum*`` to ``u_south``   +539.4 ps     +103.9 ps
-``u_south`` ``chain_n_c*`` to ``u_north``     +606.7 ps     +81.5 ps
-============================================  ============  ===========
+============================================  ==================  ==================
+Path                                          Setup, SS           Hold, FF
+                                              views / flat        views / flat
+============================================  ==================  ==================
+``u_north`` ``chain_s_sum*`` to ``u_south``   +512.2 / +500.0 ps  +107.6 / +81.0 ps
+``u_south`` ``chain_n_c*`` to ``u_north``     +581.9 / +601.6 ps  +88.2 / +62.8 ps
+============================================  ==================  ==================
+
+The flat hold figures lie 25 to 27 ps below those of the views, since the
+views' clock-to-output arcs carry late arrivals at every corner (see the
+pending list). Flat timing of the whole pair meets setup at SS (+25.1 ps) and
+hold at FF (+8.7 ps) in the ``func`` mode and hold in the ``shift`` mode. In
+``shift`` mode at SS the reset bypass from ``rst_u0_n`` misses its 1 ns bound
+by 22.7 ps, since the bound starts at the pair's mean clock arrival, 67 ps
+later than the slice's, and the path passes the ring's input buffer.
 
 The southbound paths carry the partial sum and the northbound ones the
 curvature, count and commit bits of the token.
@@ -964,7 +985,8 @@ edge rather than from the slices' registers, which lie some 180 ps (FF) to
 280 ps (SS) later. Input hold and output setup then read that insertion delay
 as a miss at every clocked port, and no buffering in the ring can recover it.
 
-No design rule marker at the seam comes from a shape of the pair. With the
-slice views of run R04, the markers there lie on the slices' own edge-rail via
-stacks at y = 105.82 and 105.83 um, in the same four rules that the slice
-shows at its north and south edges.
+Sign-off's DRC of the pair of run R10 found no marker outside the classes
+that stock blocks break, on 97 of the die's 484 windows of 10 um drawn at
+random. The slices' rows stop one row short of the seam since run R06, so
+the edge-rail via stacks that broke four rules at the seam in run R04 are
+gone.

@@ -105,6 +105,33 @@ detailed route use extracted parasitics. The records give the details.
      - clean (40 windows)
      - 51,034
      - 6,467.6
+   * - R08, ECO trials
+     - detailed route
+     - +27.1
+     - 0
+     - +0.3
+     - 0
+     - 0 markers
+     - 51,142
+     - not recorded
+   * - R09, ECO at 6 ps
+     - GDS, views
+     - +40.6
+     - 0
+     - -2.4
+     - 0
+     - 0 markers
+     - 52,202
+     - not recorded
+   * - R10, ECO at 12 ps
+     - GDS, views, sign-off
+     - +39.5
+     - 0
+     - +8.7
+     - 0
+     - clean
+     - 52,356
+     - 6,586.9
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -112,4 +139,7 @@ their nets shared names, so only timing, clocks and DRC were judged (all met).
 R07 added M5 straps at 2.7 um, 1.08 um over the macros, M6-M8 stacks on every
 third free M7 track and M9 straps at 10.8 um: static drop fell from 2.27% and
 2.36% (R04) to 0.72% and 0.63%.
-
+R08 to R10 added the post-route hold ECO stage. R09 rebuilt the slice from
+the RTL whose read data clears on a register reset, which stepped the outline
+to 198.72 x 99.36 um. R10 is R09's routed database with the ECO at a 12 ps
+margin and the first run to end SIGNOFF PASS.

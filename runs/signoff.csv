@@ -1,4 +1,22 @@
 name,figure,value
+cdeq_pair,bench_bins_per_cycle,16
+cdeq_pair,bench_cycles,22967
+cdeq_pair,bench_head_to_south_cycles,6
+cdeq_pair,bench_latency_u0_cycles,9
+cdeq_pair,bench_latency_u1_cycles,9
+cdeq_pair,cell_area_um2,75.7577
+cdeq_pair,core_area_um2,46422.7
+cdeq_pair,die_area_um2,46656
+cdeq_pair,excepted_endpoints,16
+cdeq_pair,exceptions,8
+cdeq_pair,hold_slack_ns,-0.229173
+cdeq_pair,max_delays_ns,1
+cdeq_pair,period_ns,1
+cdeq_pair,power_mw,149.464
+cdeq_pair,setup_slack_ns,-0.324925
+cdeq_pair,synth_cells,0
+cdeq_pair,timed_endpoints,2222
+cdeq_pair,wire_length_um,9341.2
 cdeq_slice,bench_bins_per_cycle,8
 cdeq_slice,bench_cycles,23600
 cdeq_slice,bench_hop_north_cycles,3
