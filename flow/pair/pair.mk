@@ -70,7 +70,8 @@ PAIR_CI_DIR ?= build/cdeq_pair_ci
 .PHONY: pair-ci-early
 pair-ci-early:
 	@mkdir -p $(PAIR_CI_DIR) $(PAIR_CI_DIR)/no_views
-	signoff run signoff/cdeq_pair.toml --only lock,design,bench --out build/signoff/ci_pair_function \
+	signoff run signoff/cdeq_pair.toml --only lock,design,bench,mutants,coverage \
+		--out build/signoff/ci_pair_function \
 		-D build=$(PAIR_CI_DIR) -D slice=$(PAIR_CI_DIR)/no_views -j $(NUM_THREADS)
 	PAIR_BUILD_DIR=$(PAIR_CI_DIR) yosys -c flow/pair/synth_ports.tcl -q -l $(PAIR_CI_DIR)/1_synth.log
 	signoff run signoff/cdeq_pair.toml --early $(PAIR_CI_DIR)/1_synth.v \

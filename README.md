@@ -10,7 +10,7 @@ banks (`fakeram7_64x256`) are crossfaded over 16 blocks on each update, and a
 the downstream error. The chip arrays 64 slices in one chain; `cdeq_pair` is
 the test top of two slices abutted north to south.
 
-![cdeq_slice after detailed placement (run R04)](runs/cdeq_slice_placed.png)
+![cdeq_slice, routed and filled (run R10)](runs/cdeq_slice_r10.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
@@ -19,44 +19,50 @@ for the top-level owner in `doc/integration.rst`.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-run named beside it. Layout figures come from run R07 unless marked, and
+run named beside it. Layout figures come from run R10 and its test top, and
 figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +21.8 ps after extraction | R07 sign-off |
-| Hold at FF | slack >= 0 | -3.1 ps at 10 chain input endpoints | R07 sign-off |
-| Insertion delay at SS | at most 350 ps | 284.3 ps mean clock latency | R07 sign-off |
-| Clock slew at TT | at most 60 ps | 34.5 ps | R07 sign-off |
-| Port-register skew | 30 ps | 34.0 ps figure, check passes | R07 sign-off |
-| SLVT share | at most 32% of cells | 0.3% (stage report); script not run on R07 | R07 |
-| Synthesized cells | about 50,000 placed | 47,372 synthesized, 51,034 after the tree | R07 |
-| Outline | 2:1 at 52% starting utilization | 194.40 x 97.20 um, 52.75% | R06, R07 |
+| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +39.5 ps (func), +57.1 ps (shift) | R10 sign-off |
+| Hold at FF | slack >= 0 | +8.7 ps, both modes | R10 sign-off |
+| Insertion delay at SS | at most 350 ps | 282.5 ps mean, 335.5 ps latest (`check_insertion`) | R10 |
+| Clock slew at TT | at most 60 ps | 37.2 ps | R10 sign-off |
+| Port-register skew | 50 ps (`clk`), 200 ps (`clk_reg`) | 11.1 ps, 33.8 ps | R10 sign-off |
+| SLVT share | at most 32% of cells | 0.28% (`check_slvt`) | R10 |
+| Synthesized cells | about 50,000 placed | 48,405 synthesized, 52,356 placed | R10 |
+| Outline | 2:1 at 52% starting utilization | 198.72 x 99.36 um, 50.99% (97.20 um would give 53.29%) | R10 |
 | Bin throughput | 8 bins a cycle | 8.0 | bench `test=workload` |
 | Chain hop south / north | at most 3 cycles | 3 / 3 | bench `test=workload` |
-| Static IR drop | 1.0% for the slice | VDD 0.72%, VSS 0.63% | R07 sign-off |
-| DRC and LVS | no class beyond a stock block's | pass (40 of 200 windows), LVS pass | R07 sign-off |
-| Power | estimate | 74.0 mW | R07 sign-off |
-| Liberty against the extracted macro | within 10 ps | fails: c2q max 14.8 ps, min 37.0 ps, reset setup 74.7 ps | R06, `check_views` at SS |
-| Pair seam DRC and chain timing | clean, met | seam hold +57.4 ps, setup +525 ps (flat, R04 data); DRC at the seam only on R04 views | R04 views |
+| Static IR drop, slice | 1.0% | VDD 0.76%, VSS 0.63% | R10 sign-off |
+| Static IR drop, test top | 1.0% | VDD 1.28% (miss), VSS 0.50%, estimate | R10 pair sign-off |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | R10 sign-off |
+| Power | estimate | 74.5 mW a slice, 149.5 mW the pair | R10 sign-off |
+| Liberty against the extracted macro | within 10 ps | setup and hold arcs within 0.01 ps; clock-to-output fails (max -14.9 ps, min +45.6 ps at SS) | R10, `check_views` |
+| Pair seam DRC and chain timing | clean, met | DRC pass (97 of 484 windows); seam setup +500.0 ps, hold +62.8 ps (flat) | R10 pair |
+| Pair flat timing | met in every mode | func met (+25.1 / +8.7 ps); shift/SS -22.7 ps on the reset bypass | R10 pair, `pair_flat_timing` |
 
 ## Status
 
-The design is **not signed off**. The full `signoff run` of the slice on run
-R07 ended `SIGNOFF FAIL` with 27 checks passed and one real miss: hold at FF
-by 3.1 ps at ten chain input endpoints (the ir failure is only that its
-pending rows no longer fail). The test top was routed and run through
-`signoff` on the R04 slice views only. Its misses are listed in
-`signoff/pending`, two of them as faults of the sign-off command at a level
-whose registers all sit inside hardened blocks. A pair run on the R07 views
-was started but not recorded. The slice run R08, which rebuilds from the
-committed RTL (the coefficient store's checks now sit outside synthesis,
-58 cells fewer), was routed but not signed off. The post-route hold ECO stage
-is not written. RTL freeze has not been declared.
+The slice is **signed off**: the full `signoff run signoff/cdeq_slice.toml`
+on run R10 ended `SIGNOFF PASS` with 28 checks passed. The test top is **not
+signed off**: its full run on the R10 views ended `SIGNOFF OPEN` with 25
+checks passed and three open items in `signoff/pending`. Two of them are
+faults of the sign-off command at a level whose registers all sit inside
+hardened blocks (port budgets counted from the ideal edge, and seam nets
+joined by abutment read as unextracted), where the pair's flat timing stands
+in. The third is the static drop on VDD, 1.28% against 1.0%, with each
+slice's power applied at one node.
 
-The own checks `check_views`, `check_slvt`, `check_insertion` and
-`pair_flat_timing` (`make own-checks`, faults in `make own-check-faults`)
-were run on run R04 and R06 data as `signoff/pending` states.
+Two own checks fail and are listed in `signoff/pending`: `check_views` on the
+clock-to-output arcs, since `write_timing_model` writes one arc an edge from
+late arrivals, and `pair_flat_timing` in shift mode at SS on the test-mode
+reset bypass. The other own checks pass on run R10 (`make own-checks`,
+faults in `make own-check-faults`).
+
+RTL freeze is declared at commit d2b1f59, the last RTL change (the register
+port's read data clears on a register reset). An RTL change after it needs a
+reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -69,10 +75,11 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants, the flow through scan stitching after global placement, `signoff run --early` on that database, and the floorplan check |
+| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants and coverage, the flow through scan stitching after global placement, `signoff run --early` on that database, the test top's bench, mutants and coverage and its early run on a netlist with the slice as a black box, and the floorplan check |
 | `make detail` | synthesis to detailed placement (`build/cdeq_slice/7_detail.odb`) |
-| `make gds views` | clock tree, routing, fill, `final.odb`, `final.gds` and the hand-off views |
-| `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks |
+| `make gds views` | clock tree, routing, the post-route hold ECO, fill, `final.odb`, `final.gds` and the hand-off views |
+| `make pair-gds SLICE_DIR=build/cdeq_slice` | the test top on the slice views, to `build/cdeq_pair/final.gds` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each, and the project's own checks |
 
 Stages run with `NUM_THREADS=8`; results repeat exactly only at a fixed thread
 count.
