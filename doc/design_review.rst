@@ -130,10 +130,11 @@ The findings, their fixes and their coverage are listed below.
      - A 0.1 um signal blockage on M2 to M7 along both edges, open only at
        the chain pins, and M8 at least 0.5 um from the edges (spec 11.5,
        11.6).
-     - DRC of the pair's GDS with the seam. Open until the pair's layout
-       is checked. Since run R06 the rows stop one row short of both edges,
-       so the banks and the delay buffer, which overlap in x, keep 0.58 um
-       apart across the seam and their pins 0.79 um.
+     - DRC of the pair's GDS with the seam. Since run R06 the rows stop one
+       row short of both edges, so the banks and the delay buffer, which
+       overlap in x, keep 0.58 um apart across the seam and their pins
+       0.79 um. Sign-off's DRC of the pair on the run R10 views passed on
+       randomly drawn windows (section 13.6). Closed for the windows drawn.
    * - S1
      - A slice reset alone took a periodic token before software rewrote
        it, spent its one unlimited swap on a bulk of 0, and then needed about

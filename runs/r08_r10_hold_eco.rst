@@ -101,7 +101,8 @@ Clock slew at TT            37.2 ps
 Power at TT                 74.5 mW (estimate, typical-only SRAM views)
 Static drop                 VDD 0.76%, VSS 0.63%
 DRC, LVS                    drc and lvs checks pass, 0 violations
-Mutants, coverage           29 of 30 and 19 of 20; 99.7% lines, 98.8% branches
+Mutants, coverage           29 of 30 and 19 of 20 (20 of 20 with the
+                            later bench); 99.7% lines, 98.8% branches
 Synthesized cells           48,405; 52,356 placed after the ECO
 ==========================  ==================================================
 
@@ -115,6 +116,11 @@ the pending list.
 6 Not done
 ==========
 
-R08 was not taken past the ECO trials, since its RTL was superseded. Two
-mutants survive the slice bench (a delay buffer read select and a bit of the
-commit flight constant).
+R08 was not taken past the ECO trials, since its RTL was superseded. The
+sign-off run left two mutants alive in the slice bench. The commit flight
+constant (mutant 108) is now caught by a check in the ``launch`` run that
+``commit_busy`` falls exactly 1,023 cycles after the launch. The read select
+of delay buffer bank 3 stuck at 1 (mutant 15) still survives: the extra reads
+happen only in cycles whose data the correlator never selects, so no port
+shows them. The sign-off command's analysis of unused RAM reads did not set
+it aside on this design.
