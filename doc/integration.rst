@@ -50,8 +50,8 @@ and the x origin a multiple of 8.64 um, which is a whole number of placement
 sites (0.054 um) and of the M5 (0.048 um), M7 (0.064 um) and M9 (0.080 um)
 pitches. Note that the slice height is not a whole number of M6 pitches
 (0.064 um), so the M6 track grid of each slice in a column is offset by a
-further 0.016 um from that of the slice below. The top's router must reach the
-M6 side pins on the slice's own grid.
+further 0.016 um from that of the slice below. For that reason the side pins
+are on M4 and the chain pins on M5, and no pin lies on M6.
 
 4 Routing and power
 ===================
