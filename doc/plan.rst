@@ -908,27 +908,29 @@ slice is 99.36 um tall, not a whole number of the 10.8 um M8 period, so each
 slice gets M8 straps of its own in its gaps, and the side rings straps in
 the ring's phase. Both positions are read from the slice abstract.
 
-The pair is fed from bumps with 16 um pads, each centred on one M9 strap of
-its net over a slice. The bump rows are given below, in die coordinates.
+The pair is fed from bumps with 12 um pads, each centred on one M9 strap of
+its net. VDD and VSS pads alternate along every row, 27.0 um and 16.2 um
+apart, and the rows run through each slice's centre, 24.3 um apart about it,
+with one at the seam. The pads are given below, in die coordinates.
 
 =====  ============================  ==========================================
 Net    x of the pad centres          y of the rows
 =====  ============================  ==========================================
-VDD    14.04 + 21.6k um, k = 0..8    32.94, 81.54, 130.14, 178.74 um
-VSS    30.24 + 21.6k um, k = 0..8    8.64, 57.24, 105.84, 154.44, 203.04 um
+VDD    14.04 + 43.2k um, k = 0..4    9.72, 34.02, 58.32, 82.62, 108.00,
+                                     133.38, 157.68, 181.98, 206.28 um
+VSS    41.04 + 43.2k um, k = 0..3    the same rows
 =====  ============================  ==========================================
 
-That gives 36 VDD and 45 VSS bumps. The rows of one net are 48.6 um apart and
-those of the other net lie halfway between them. Sign-off feeds each net at 5
-points along the strap under each pad, 3 um apart. With each slice taken at
-its recorded 74.5 mW, sign-off reads a static drop of 1.28% on VDD and 0.50%
-on VSS in the pair of run R10, so VDD exceeds the pair's 1.0% share of
-section 12.5. Sign-off applies each slice's power at one node near its
-centre. That node lies 1.1 um from a VSS bump row and 24.3 um from the
-nearest VDD row, and reads 8.9 mV on VDD. Rows of both nets 12.15 um either
-side of each slice centre were also tried and gave 1.32% and 1.17%. The
-figure is an estimate, since the slice's power rests on the typical-only SRAM
-views.
+That gives 45 VDD and 36 VSS bumps. Sign-off feeds each net at 5 points along
+the strap under each pad, 2.5 um apart, and applies each slice's power, at
+its recorded 74.5 mW, at one node near the slice's centre. A row of either
+net therefore passes close to that node. With the pair of run R10, sign-off
+reads a static drop of 0.37% on VDD and 0.52% on VSS, within the pair's 1.0%
+share of section 12.5. The earlier map, with rows of one net 48.6 um apart
+and 16 um pads, put the VSS rows through the slice centres and the VDD rows
+24.3 um from them, and read 1.28% on VDD and 0.50% on VSS. The figures are
+estimates, since the slice's power rests on the typical-only SRAM views and
+is applied at one node.
 
 13.5 Flow
 ---------

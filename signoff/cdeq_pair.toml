@@ -54,149 +54,149 @@ from = ["rst_u0_n", "rst_u1_n", "rst_reg_u0_n", "rst_reg_u1_n"]
 reason = "the test bypass hands each reset pin to the slice's registers directly, and the tester holds the resets steady while shifting"
 
 # Bumps of the Equalizer slice specification, section 13.4: 5 points along
-# the M9 strap under each 16 um pad. The sources are written by
+# the M9 strap under each 12 um pad. The sources are written by
 # scripts/pair_bumps.py.
 [power]
 workload = "test=workload"
 macro_mw.cdeq_slice = 74.5     # the slice's recorded sign-off power, which its Liberty lacks
 sources.VDD = [
-  ["M9", 14.04, 26.94], ["M9", 14.04, 29.94], ["M9", 14.04, 32.94],
-  ["M9", 14.04, 35.94], ["M9", 14.04, 38.94], ["M9", 35.64, 26.94],
-  ["M9", 35.64, 29.94], ["M9", 35.64, 32.94], ["M9", 35.64, 35.94],
-  ["M9", 35.64, 38.94], ["M9", 57.24, 26.94], ["M9", 57.24, 29.94],
-  ["M9", 57.24, 32.94], ["M9", 57.24, 35.94], ["M9", 57.24, 38.94],
-  ["M9", 78.84, 26.94], ["M9", 78.84, 29.94], ["M9", 78.84, 32.94],
-  ["M9", 78.84, 35.94], ["M9", 78.84, 38.94], ["M9", 100.44, 26.94],
-  ["M9", 100.44, 29.94], ["M9", 100.44, 32.94], ["M9", 100.44, 35.94],
-  ["M9", 100.44, 38.94], ["M9", 122.04, 26.94], ["M9", 122.04, 29.94],
-  ["M9", 122.04, 32.94], ["M9", 122.04, 35.94], ["M9", 122.04, 38.94],
-  ["M9", 143.64, 26.94], ["M9", 143.64, 29.94], ["M9", 143.64, 32.94],
-  ["M9", 143.64, 35.94], ["M9", 143.64, 38.94], ["M9", 165.24, 26.94],
-  ["M9", 165.24, 29.94], ["M9", 165.24, 32.94], ["M9", 165.24, 35.94],
-  ["M9", 165.24, 38.94], ["M9", 186.84, 26.94], ["M9", 186.84, 29.94],
-  ["M9", 186.84, 32.94], ["M9", 186.84, 35.94], ["M9", 186.84, 38.94],
-  ["M9", 14.04, 75.54], ["M9", 14.04, 78.54], ["M9", 14.04, 81.54],
-  ["M9", 14.04, 84.54], ["M9", 14.04, 87.54], ["M9", 35.64, 75.54],
-  ["M9", 35.64, 78.54], ["M9", 35.64, 81.54], ["M9", 35.64, 84.54],
-  ["M9", 35.64, 87.54], ["M9", 57.24, 75.54], ["M9", 57.24, 78.54],
-  ["M9", 57.24, 81.54], ["M9", 57.24, 84.54], ["M9", 57.24, 87.54],
-  ["M9", 78.84, 75.54], ["M9", 78.84, 78.54], ["M9", 78.84, 81.54],
-  ["M9", 78.84, 84.54], ["M9", 78.84, 87.54], ["M9", 100.44, 75.54],
-  ["M9", 100.44, 78.54], ["M9", 100.44, 81.54], ["M9", 100.44, 84.54],
-  ["M9", 100.44, 87.54], ["M9", 122.04, 75.54], ["M9", 122.04, 78.54],
-  ["M9", 122.04, 81.54], ["M9", 122.04, 84.54], ["M9", 122.04, 87.54],
-  ["M9", 143.64, 75.54], ["M9", 143.64, 78.54], ["M9", 143.64, 81.54],
-  ["M9", 143.64, 84.54], ["M9", 143.64, 87.54], ["M9", 165.24, 75.54],
-  ["M9", 165.24, 78.54], ["M9", 165.24, 81.54], ["M9", 165.24, 84.54],
-  ["M9", 165.24, 87.54], ["M9", 186.84, 75.54], ["M9", 186.84, 78.54],
-  ["M9", 186.84, 81.54], ["M9", 186.84, 84.54], ["M9", 186.84, 87.54],
-  ["M9", 14.04, 124.14], ["M9", 14.04, 127.14], ["M9", 14.04, 130.14],
-  ["M9", 14.04, 133.14], ["M9", 14.04, 136.14], ["M9", 35.64, 124.14],
-  ["M9", 35.64, 127.14], ["M9", 35.64, 130.14], ["M9", 35.64, 133.14],
-  ["M9", 35.64, 136.14], ["M9", 57.24, 124.14], ["M9", 57.24, 127.14],
-  ["M9", 57.24, 130.14], ["M9", 57.24, 133.14], ["M9", 57.24, 136.14],
-  ["M9", 78.84, 124.14], ["M9", 78.84, 127.14], ["M9", 78.84, 130.14],
-  ["M9", 78.84, 133.14], ["M9", 78.84, 136.14], ["M9", 100.44, 124.14],
-  ["M9", 100.44, 127.14], ["M9", 100.44, 130.14], ["M9", 100.44, 133.14],
-  ["M9", 100.44, 136.14], ["M9", 122.04, 124.14], ["M9", 122.04, 127.14],
-  ["M9", 122.04, 130.14], ["M9", 122.04, 133.14], ["M9", 122.04, 136.14],
-  ["M9", 143.64, 124.14], ["M9", 143.64, 127.14], ["M9", 143.64, 130.14],
-  ["M9", 143.64, 133.14], ["M9", 143.64, 136.14], ["M9", 165.24, 124.14],
-  ["M9", 165.24, 127.14], ["M9", 165.24, 130.14], ["M9", 165.24, 133.14],
-  ["M9", 165.24, 136.14], ["M9", 186.84, 124.14], ["M9", 186.84, 127.14],
-  ["M9", 186.84, 130.14], ["M9", 186.84, 133.14], ["M9", 186.84, 136.14],
-  ["M9", 14.04, 172.74], ["M9", 14.04, 175.74], ["M9", 14.04, 178.74],
-  ["M9", 14.04, 181.74], ["M9", 14.04, 184.74], ["M9", 35.64, 172.74],
-  ["M9", 35.64, 175.74], ["M9", 35.64, 178.74], ["M9", 35.64, 181.74],
-  ["M9", 35.64, 184.74], ["M9", 57.24, 172.74], ["M9", 57.24, 175.74],
-  ["M9", 57.24, 178.74], ["M9", 57.24, 181.74], ["M9", 57.24, 184.74],
-  ["M9", 78.84, 172.74], ["M9", 78.84, 175.74], ["M9", 78.84, 178.74],
-  ["M9", 78.84, 181.74], ["M9", 78.84, 184.74], ["M9", 100.44, 172.74],
-  ["M9", 100.44, 175.74], ["M9", 100.44, 178.74], ["M9", 100.44, 181.74],
-  ["M9", 100.44, 184.74], ["M9", 122.04, 172.74], ["M9", 122.04, 175.74],
-  ["M9", 122.04, 178.74], ["M9", 122.04, 181.74], ["M9", 122.04, 184.74],
-  ["M9", 143.64, 172.74], ["M9", 143.64, 175.74], ["M9", 143.64, 178.74],
-  ["M9", 143.64, 181.74], ["M9", 143.64, 184.74], ["M9", 165.24, 172.74],
-  ["M9", 165.24, 175.74], ["M9", 165.24, 178.74], ["M9", 165.24, 181.74],
-  ["M9", 165.24, 184.74], ["M9", 186.84, 172.74], ["M9", 186.84, 175.74],
-  ["M9", 186.84, 178.74], ["M9", 186.84, 181.74], ["M9", 186.84, 184.74]
+  ["M9", 14.04, 4.72], ["M9", 14.04, 7.22], ["M9", 14.04, 9.72],
+  ["M9", 14.04, 12.22], ["M9", 14.04, 14.72], ["M9", 57.24, 4.72],
+  ["M9", 57.24, 7.22], ["M9", 57.24, 9.72], ["M9", 57.24, 12.22],
+  ["M9", 57.24, 14.72], ["M9", 100.44, 4.72], ["M9", 100.44, 7.22],
+  ["M9", 100.44, 9.72], ["M9", 100.44, 12.22], ["M9", 100.44, 14.72],
+  ["M9", 143.64, 4.72], ["M9", 143.64, 7.22], ["M9", 143.64, 9.72],
+  ["M9", 143.64, 12.22], ["M9", 143.64, 14.72], ["M9", 186.84, 4.72],
+  ["M9", 186.84, 7.22], ["M9", 186.84, 9.72], ["M9", 186.84, 12.22],
+  ["M9", 186.84, 14.72], ["M9", 14.04, 29.02], ["M9", 14.04, 31.52],
+  ["M9", 14.04, 34.02], ["M9", 14.04, 36.52], ["M9", 14.04, 39.02],
+  ["M9", 57.24, 29.02], ["M9", 57.24, 31.52], ["M9", 57.24, 34.02],
+  ["M9", 57.24, 36.52], ["M9", 57.24, 39.02], ["M9", 100.44, 29.02],
+  ["M9", 100.44, 31.52], ["M9", 100.44, 34.02], ["M9", 100.44, 36.52],
+  ["M9", 100.44, 39.02], ["M9", 143.64, 29.02], ["M9", 143.64, 31.52],
+  ["M9", 143.64, 34.02], ["M9", 143.64, 36.52], ["M9", 143.64, 39.02],
+  ["M9", 186.84, 29.02], ["M9", 186.84, 31.52], ["M9", 186.84, 34.02],
+  ["M9", 186.84, 36.52], ["M9", 186.84, 39.02], ["M9", 14.04, 53.32],
+  ["M9", 14.04, 55.82], ["M9", 14.04, 58.32], ["M9", 14.04, 60.82],
+  ["M9", 14.04, 63.32], ["M9", 57.24, 53.32], ["M9", 57.24, 55.82],
+  ["M9", 57.24, 58.32], ["M9", 57.24, 60.82], ["M9", 57.24, 63.32],
+  ["M9", 100.44, 53.32], ["M9", 100.44, 55.82], ["M9", 100.44, 58.32],
+  ["M9", 100.44, 60.82], ["M9", 100.44, 63.32], ["M9", 143.64, 53.32],
+  ["M9", 143.64, 55.82], ["M9", 143.64, 58.32], ["M9", 143.64, 60.82],
+  ["M9", 143.64, 63.32], ["M9", 186.84, 53.32], ["M9", 186.84, 55.82],
+  ["M9", 186.84, 58.32], ["M9", 186.84, 60.82], ["M9", 186.84, 63.32],
+  ["M9", 14.04, 77.62], ["M9", 14.04, 80.12], ["M9", 14.04, 82.62],
+  ["M9", 14.04, 85.12], ["M9", 14.04, 87.62], ["M9", 57.24, 77.62],
+  ["M9", 57.24, 80.12], ["M9", 57.24, 82.62], ["M9", 57.24, 85.12],
+  ["M9", 57.24, 87.62], ["M9", 100.44, 77.62], ["M9", 100.44, 80.12],
+  ["M9", 100.44, 82.62], ["M9", 100.44, 85.12], ["M9", 100.44, 87.62],
+  ["M9", 143.64, 77.62], ["M9", 143.64, 80.12], ["M9", 143.64, 82.62],
+  ["M9", 143.64, 85.12], ["M9", 143.64, 87.62], ["M9", 186.84, 77.62],
+  ["M9", 186.84, 80.12], ["M9", 186.84, 82.62], ["M9", 186.84, 85.12],
+  ["M9", 186.84, 87.62], ["M9", 14.04, 103.00], ["M9", 14.04, 105.50],
+  ["M9", 14.04, 108.00], ["M9", 14.04, 110.50], ["M9", 14.04, 113.00],
+  ["M9", 57.24, 103.00], ["M9", 57.24, 105.50], ["M9", 57.24, 108.00],
+  ["M9", 57.24, 110.50], ["M9", 57.24, 113.00], ["M9", 100.44, 103.00],
+  ["M9", 100.44, 105.50], ["M9", 100.44, 108.00], ["M9", 100.44, 110.50],
+  ["M9", 100.44, 113.00], ["M9", 143.64, 103.00], ["M9", 143.64, 105.50],
+  ["M9", 143.64, 108.00], ["M9", 143.64, 110.50], ["M9", 143.64, 113.00],
+  ["M9", 186.84, 103.00], ["M9", 186.84, 105.50], ["M9", 186.84, 108.00],
+  ["M9", 186.84, 110.50], ["M9", 186.84, 113.00], ["M9", 14.04, 128.38],
+  ["M9", 14.04, 130.88], ["M9", 14.04, 133.38], ["M9", 14.04, 135.88],
+  ["M9", 14.04, 138.38], ["M9", 57.24, 128.38], ["M9", 57.24, 130.88],
+  ["M9", 57.24, 133.38], ["M9", 57.24, 135.88], ["M9", 57.24, 138.38],
+  ["M9", 100.44, 128.38], ["M9", 100.44, 130.88], ["M9", 100.44, 133.38],
+  ["M9", 100.44, 135.88], ["M9", 100.44, 138.38], ["M9", 143.64, 128.38],
+  ["M9", 143.64, 130.88], ["M9", 143.64, 133.38], ["M9", 143.64, 135.88],
+  ["M9", 143.64, 138.38], ["M9", 186.84, 128.38], ["M9", 186.84, 130.88],
+  ["M9", 186.84, 133.38], ["M9", 186.84, 135.88], ["M9", 186.84, 138.38],
+  ["M9", 14.04, 152.68], ["M9", 14.04, 155.18], ["M9", 14.04, 157.68],
+  ["M9", 14.04, 160.18], ["M9", 14.04, 162.68], ["M9", 57.24, 152.68],
+  ["M9", 57.24, 155.18], ["M9", 57.24, 157.68], ["M9", 57.24, 160.18],
+  ["M9", 57.24, 162.68], ["M9", 100.44, 152.68], ["M9", 100.44, 155.18],
+  ["M9", 100.44, 157.68], ["M9", 100.44, 160.18], ["M9", 100.44, 162.68],
+  ["M9", 143.64, 152.68], ["M9", 143.64, 155.18], ["M9", 143.64, 157.68],
+  ["M9", 143.64, 160.18], ["M9", 143.64, 162.68], ["M9", 186.84, 152.68],
+  ["M9", 186.84, 155.18], ["M9", 186.84, 157.68], ["M9", 186.84, 160.18],
+  ["M9", 186.84, 162.68], ["M9", 14.04, 176.98], ["M9", 14.04, 179.48],
+  ["M9", 14.04, 181.98], ["M9", 14.04, 184.48], ["M9", 14.04, 186.98],
+  ["M9", 57.24, 176.98], ["M9", 57.24, 179.48], ["M9", 57.24, 181.98],
+  ["M9", 57.24, 184.48], ["M9", 57.24, 186.98], ["M9", 100.44, 176.98],
+  ["M9", 100.44, 179.48], ["M9", 100.44, 181.98], ["M9", 100.44, 184.48],
+  ["M9", 100.44, 186.98], ["M9", 143.64, 176.98], ["M9", 143.64, 179.48],
+  ["M9", 143.64, 181.98], ["M9", 143.64, 184.48], ["M9", 143.64, 186.98],
+  ["M9", 186.84, 176.98], ["M9", 186.84, 179.48], ["M9", 186.84, 181.98],
+  ["M9", 186.84, 184.48], ["M9", 186.84, 186.98], ["M9", 14.04, 201.28],
+  ["M9", 14.04, 203.78], ["M9", 14.04, 206.28], ["M9", 14.04, 208.78],
+  ["M9", 14.04, 211.28], ["M9", 57.24, 201.28], ["M9", 57.24, 203.78],
+  ["M9", 57.24, 206.28], ["M9", 57.24, 208.78], ["M9", 57.24, 211.28],
+  ["M9", 100.44, 201.28], ["M9", 100.44, 203.78], ["M9", 100.44, 206.28],
+  ["M9", 100.44, 208.78], ["M9", 100.44, 211.28], ["M9", 143.64, 201.28],
+  ["M9", 143.64, 203.78], ["M9", 143.64, 206.28], ["M9", 143.64, 208.78],
+  ["M9", 143.64, 211.28], ["M9", 186.84, 201.28], ["M9", 186.84, 203.78],
+  ["M9", 186.84, 206.28], ["M9", 186.84, 208.78], ["M9", 186.84, 211.28]
 ]
 sources.VSS = [
-  ["M9", 30.24, 2.64], ["M9", 30.24, 5.64], ["M9", 30.24, 8.64],
-  ["M9", 30.24, 11.64], ["M9", 30.24, 14.64], ["M9", 51.84, 2.64],
-  ["M9", 51.84, 5.64], ["M9", 51.84, 8.64], ["M9", 51.84, 11.64],
-  ["M9", 51.84, 14.64], ["M9", 73.44, 2.64], ["M9", 73.44, 5.64],
-  ["M9", 73.44, 8.64], ["M9", 73.44, 11.64], ["M9", 73.44, 14.64],
-  ["M9", 95.04, 2.64], ["M9", 95.04, 5.64], ["M9", 95.04, 8.64],
-  ["M9", 95.04, 11.64], ["M9", 95.04, 14.64], ["M9", 116.64, 2.64],
-  ["M9", 116.64, 5.64], ["M9", 116.64, 8.64], ["M9", 116.64, 11.64],
-  ["M9", 116.64, 14.64], ["M9", 138.24, 2.64], ["M9", 138.24, 5.64],
-  ["M9", 138.24, 8.64], ["M9", 138.24, 11.64], ["M9", 138.24, 14.64],
-  ["M9", 159.84, 2.64], ["M9", 159.84, 5.64], ["M9", 159.84, 8.64],
-  ["M9", 159.84, 11.64], ["M9", 159.84, 14.64], ["M9", 181.44, 2.64],
-  ["M9", 181.44, 5.64], ["M9", 181.44, 8.64], ["M9", 181.44, 11.64],
-  ["M9", 181.44, 14.64], ["M9", 203.04, 2.64], ["M9", 203.04, 5.64],
-  ["M9", 203.04, 8.64], ["M9", 203.04, 11.64], ["M9", 203.04, 14.64],
-  ["M9", 30.24, 51.24], ["M9", 30.24, 54.24], ["M9", 30.24, 57.24],
-  ["M9", 30.24, 60.24], ["M9", 30.24, 63.24], ["M9", 51.84, 51.24],
-  ["M9", 51.84, 54.24], ["M9", 51.84, 57.24], ["M9", 51.84, 60.24],
-  ["M9", 51.84, 63.24], ["M9", 73.44, 51.24], ["M9", 73.44, 54.24],
-  ["M9", 73.44, 57.24], ["M9", 73.44, 60.24], ["M9", 73.44, 63.24],
-  ["M9", 95.04, 51.24], ["M9", 95.04, 54.24], ["M9", 95.04, 57.24],
-  ["M9", 95.04, 60.24], ["M9", 95.04, 63.24], ["M9", 116.64, 51.24],
-  ["M9", 116.64, 54.24], ["M9", 116.64, 57.24], ["M9", 116.64, 60.24],
-  ["M9", 116.64, 63.24], ["M9", 138.24, 51.24], ["M9", 138.24, 54.24],
-  ["M9", 138.24, 57.24], ["M9", 138.24, 60.24], ["M9", 138.24, 63.24],
-  ["M9", 159.84, 51.24], ["M9", 159.84, 54.24], ["M9", 159.84, 57.24],
-  ["M9", 159.84, 60.24], ["M9", 159.84, 63.24], ["M9", 181.44, 51.24],
-  ["M9", 181.44, 54.24], ["M9", 181.44, 57.24], ["M9", 181.44, 60.24],
-  ["M9", 181.44, 63.24], ["M9", 203.04, 51.24], ["M9", 203.04, 54.24],
-  ["M9", 203.04, 57.24], ["M9", 203.04, 60.24], ["M9", 203.04, 63.24],
-  ["M9", 30.24, 99.84], ["M9", 30.24, 102.84], ["M9", 30.24, 105.84],
-  ["M9", 30.24, 108.84], ["M9", 30.24, 111.84], ["M9", 51.84, 99.84],
-  ["M9", 51.84, 102.84], ["M9", 51.84, 105.84], ["M9", 51.84, 108.84],
-  ["M9", 51.84, 111.84], ["M9", 73.44, 99.84], ["M9", 73.44, 102.84],
-  ["M9", 73.44, 105.84], ["M9", 73.44, 108.84], ["M9", 73.44, 111.84],
-  ["M9", 95.04, 99.84], ["M9", 95.04, 102.84], ["M9", 95.04, 105.84],
-  ["M9", 95.04, 108.84], ["M9", 95.04, 111.84], ["M9", 116.64, 99.84],
-  ["M9", 116.64, 102.84], ["M9", 116.64, 105.84], ["M9", 116.64, 108.84],
-  ["M9", 116.64, 111.84], ["M9", 138.24, 99.84], ["M9", 138.24, 102.84],
-  ["M9", 138.24, 105.84], ["M9", 138.24, 108.84], ["M9", 138.24, 111.84],
-  ["M9", 159.84, 99.84], ["M9", 159.84, 102.84], ["M9", 159.84, 105.84],
-  ["M9", 159.84, 108.84], ["M9", 159.84, 111.84], ["M9", 181.44, 99.84],
-  ["M9", 181.44, 102.84], ["M9", 181.44, 105.84], ["M9", 181.44, 108.84],
-  ["M9", 181.44, 111.84], ["M9", 203.04, 99.84], ["M9", 203.04, 102.84],
-  ["M9", 203.04, 105.84], ["M9", 203.04, 108.84], ["M9", 203.04, 111.84],
-  ["M9", 30.24, 148.44], ["M9", 30.24, 151.44], ["M9", 30.24, 154.44],
-  ["M9", 30.24, 157.44], ["M9", 30.24, 160.44], ["M9", 51.84, 148.44],
-  ["M9", 51.84, 151.44], ["M9", 51.84, 154.44], ["M9", 51.84, 157.44],
-  ["M9", 51.84, 160.44], ["M9", 73.44, 148.44], ["M9", 73.44, 151.44],
-  ["M9", 73.44, 154.44], ["M9", 73.44, 157.44], ["M9", 73.44, 160.44],
-  ["M9", 95.04, 148.44], ["M9", 95.04, 151.44], ["M9", 95.04, 154.44],
-  ["M9", 95.04, 157.44], ["M9", 95.04, 160.44], ["M9", 116.64, 148.44],
-  ["M9", 116.64, 151.44], ["M9", 116.64, 154.44], ["M9", 116.64, 157.44],
-  ["M9", 116.64, 160.44], ["M9", 138.24, 148.44], ["M9", 138.24, 151.44],
-  ["M9", 138.24, 154.44], ["M9", 138.24, 157.44], ["M9", 138.24, 160.44],
-  ["M9", 159.84, 148.44], ["M9", 159.84, 151.44], ["M9", 159.84, 154.44],
-  ["M9", 159.84, 157.44], ["M9", 159.84, 160.44], ["M9", 181.44, 148.44],
-  ["M9", 181.44, 151.44], ["M9", 181.44, 154.44], ["M9", 181.44, 157.44],
-  ["M9", 181.44, 160.44], ["M9", 203.04, 148.44], ["M9", 203.04, 151.44],
-  ["M9", 203.04, 154.44], ["M9", 203.04, 157.44], ["M9", 203.04, 160.44],
-  ["M9", 30.24, 197.04], ["M9", 30.24, 200.04], ["M9", 30.24, 203.04],
-  ["M9", 30.24, 206.04], ["M9", 30.24, 209.04], ["M9", 51.84, 197.04],
-  ["M9", 51.84, 200.04], ["M9", 51.84, 203.04], ["M9", 51.84, 206.04],
-  ["M9", 51.84, 209.04], ["M9", 73.44, 197.04], ["M9", 73.44, 200.04],
-  ["M9", 73.44, 203.04], ["M9", 73.44, 206.04], ["M9", 73.44, 209.04],
-  ["M9", 95.04, 197.04], ["M9", 95.04, 200.04], ["M9", 95.04, 203.04],
-  ["M9", 95.04, 206.04], ["M9", 95.04, 209.04], ["M9", 116.64, 197.04],
-  ["M9", 116.64, 200.04], ["M9", 116.64, 203.04], ["M9", 116.64, 206.04],
-  ["M9", 116.64, 209.04], ["M9", 138.24, 197.04], ["M9", 138.24, 200.04],
-  ["M9", 138.24, 203.04], ["M9", 138.24, 206.04], ["M9", 138.24, 209.04],
-  ["M9", 159.84, 197.04], ["M9", 159.84, 200.04], ["M9", 159.84, 203.04],
-  ["M9", 159.84, 206.04], ["M9", 159.84, 209.04], ["M9", 181.44, 197.04],
-  ["M9", 181.44, 200.04], ["M9", 181.44, 203.04], ["M9", 181.44, 206.04],
-  ["M9", 181.44, 209.04], ["M9", 203.04, 197.04], ["M9", 203.04, 200.04],
-  ["M9", 203.04, 203.04], ["M9", 203.04, 206.04], ["M9", 203.04, 209.04]
+  ["M9", 41.04, 4.72], ["M9", 41.04, 7.22], ["M9", 41.04, 9.72],
+  ["M9", 41.04, 12.22], ["M9", 41.04, 14.72], ["M9", 84.24, 4.72],
+  ["M9", 84.24, 7.22], ["M9", 84.24, 9.72], ["M9", 84.24, 12.22],
+  ["M9", 84.24, 14.72], ["M9", 127.44, 4.72], ["M9", 127.44, 7.22],
+  ["M9", 127.44, 9.72], ["M9", 127.44, 12.22], ["M9", 127.44, 14.72],
+  ["M9", 170.64, 4.72], ["M9", 170.64, 7.22], ["M9", 170.64, 9.72],
+  ["M9", 170.64, 12.22], ["M9", 170.64, 14.72], ["M9", 41.04, 29.02],
+  ["M9", 41.04, 31.52], ["M9", 41.04, 34.02], ["M9", 41.04, 36.52],
+  ["M9", 41.04, 39.02], ["M9", 84.24, 29.02], ["M9", 84.24, 31.52],
+  ["M9", 84.24, 34.02], ["M9", 84.24, 36.52], ["M9", 84.24, 39.02],
+  ["M9", 127.44, 29.02], ["M9", 127.44, 31.52], ["M9", 127.44, 34.02],
+  ["M9", 127.44, 36.52], ["M9", 127.44, 39.02], ["M9", 170.64, 29.02],
+  ["M9", 170.64, 31.52], ["M9", 170.64, 34.02], ["M9", 170.64, 36.52],
+  ["M9", 170.64, 39.02], ["M9", 41.04, 53.32], ["M9", 41.04, 55.82],
+  ["M9", 41.04, 58.32], ["M9", 41.04, 60.82], ["M9", 41.04, 63.32],
+  ["M9", 84.24, 53.32], ["M9", 84.24, 55.82], ["M9", 84.24, 58.32],
+  ["M9", 84.24, 60.82], ["M9", 84.24, 63.32], ["M9", 127.44, 53.32],
+  ["M9", 127.44, 55.82], ["M9", 127.44, 58.32], ["M9", 127.44, 60.82],
+  ["M9", 127.44, 63.32], ["M9", 170.64, 53.32], ["M9", 170.64, 55.82],
+  ["M9", 170.64, 58.32], ["M9", 170.64, 60.82], ["M9", 170.64, 63.32],
+  ["M9", 41.04, 77.62], ["M9", 41.04, 80.12], ["M9", 41.04, 82.62],
+  ["M9", 41.04, 85.12], ["M9", 41.04, 87.62], ["M9", 84.24, 77.62],
+  ["M9", 84.24, 80.12], ["M9", 84.24, 82.62], ["M9", 84.24, 85.12],
+  ["M9", 84.24, 87.62], ["M9", 127.44, 77.62], ["M9", 127.44, 80.12],
+  ["M9", 127.44, 82.62], ["M9", 127.44, 85.12], ["M9", 127.44, 87.62],
+  ["M9", 170.64, 77.62], ["M9", 170.64, 80.12], ["M9", 170.64, 82.62],
+  ["M9", 170.64, 85.12], ["M9", 170.64, 87.62], ["M9", 41.04, 103.00],
+  ["M9", 41.04, 105.50], ["M9", 41.04, 108.00], ["M9", 41.04, 110.50],
+  ["M9", 41.04, 113.00], ["M9", 84.24, 103.00], ["M9", 84.24, 105.50],
+  ["M9", 84.24, 108.00], ["M9", 84.24, 110.50], ["M9", 84.24, 113.00],
+  ["M9", 127.44, 103.00], ["M9", 127.44, 105.50], ["M9", 127.44, 108.00],
+  ["M9", 127.44, 110.50], ["M9", 127.44, 113.00], ["M9", 170.64, 103.00],
+  ["M9", 170.64, 105.50], ["M9", 170.64, 108.00], ["M9", 170.64, 110.50],
+  ["M9", 170.64, 113.00], ["M9", 41.04, 128.38], ["M9", 41.04, 130.88],
+  ["M9", 41.04, 133.38], ["M9", 41.04, 135.88], ["M9", 41.04, 138.38],
+  ["M9", 84.24, 128.38], ["M9", 84.24, 130.88], ["M9", 84.24, 133.38],
+  ["M9", 84.24, 135.88], ["M9", 84.24, 138.38], ["M9", 127.44, 128.38],
+  ["M9", 127.44, 130.88], ["M9", 127.44, 133.38], ["M9", 127.44, 135.88],
+  ["M9", 127.44, 138.38], ["M9", 170.64, 128.38], ["M9", 170.64, 130.88],
+  ["M9", 170.64, 133.38], ["M9", 170.64, 135.88], ["M9", 170.64, 138.38],
+  ["M9", 41.04, 152.68], ["M9", 41.04, 155.18], ["M9", 41.04, 157.68],
+  ["M9", 41.04, 160.18], ["M9", 41.04, 162.68], ["M9", 84.24, 152.68],
+  ["M9", 84.24, 155.18], ["M9", 84.24, 157.68], ["M9", 84.24, 160.18],
+  ["M9", 84.24, 162.68], ["M9", 127.44, 152.68], ["M9", 127.44, 155.18],
+  ["M9", 127.44, 157.68], ["M9", 127.44, 160.18], ["M9", 127.44, 162.68],
+  ["M9", 170.64, 152.68], ["M9", 170.64, 155.18], ["M9", 170.64, 157.68],
+  ["M9", 170.64, 160.18], ["M9", 170.64, 162.68], ["M9", 41.04, 176.98],
+  ["M9", 41.04, 179.48], ["M9", 41.04, 181.98], ["M9", 41.04, 184.48],
+  ["M9", 41.04, 186.98], ["M9", 84.24, 176.98], ["M9", 84.24, 179.48],
+  ["M9", 84.24, 181.98], ["M9", 84.24, 184.48], ["M9", 84.24, 186.98],
+  ["M9", 127.44, 176.98], ["M9", 127.44, 179.48], ["M9", 127.44, 181.98],
+  ["M9", 127.44, 184.48], ["M9", 127.44, 186.98], ["M9", 170.64, 176.98],
+  ["M9", 170.64, 179.48], ["M9", 170.64, 181.98], ["M9", 170.64, 184.48],
+  ["M9", 170.64, 186.98], ["M9", 41.04, 201.28], ["M9", 41.04, 203.78],
+  ["M9", 41.04, 206.28], ["M9", 41.04, 208.78], ["M9", 41.04, 211.28],
+  ["M9", 84.24, 201.28], ["M9", 84.24, 203.78], ["M9", 84.24, 206.28],
+  ["M9", 84.24, 208.78], ["M9", 84.24, 211.28], ["M9", 127.44, 201.28],
+  ["M9", 127.44, 203.78], ["M9", 127.44, 206.28], ["M9", 127.44, 208.78],
+  ["M9", 127.44, 211.28], ["M9", 170.64, 201.28], ["M9", 170.64, 203.78],
+  ["M9", 170.64, 206.28], ["M9", 170.64, 208.78], ["M9", 170.64, 211.28]
 ]
 # Ports that the specification's port budgets leave out
 [[timing.port]]

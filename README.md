@@ -35,7 +35,7 @@ figures that rest on the typical-only SRAM views are estimates.
 | Bin throughput | 8 bins a cycle | 8.0 | bench `test=workload` |
 | Chain hop south / north | at most 3 cycles | 3 / 3 | bench `test=workload` |
 | Static IR drop, slice | 1.0% | VDD 0.76%, VSS 0.63% | R10 sign-off |
-| Static IR drop, test top | 1.0% | VDD 1.28% (miss), VSS 0.50%, estimate | R10 pair sign-off |
+| Static IR drop, test top | 1.0% | VDD 0.37%, VSS 0.52%, estimate | R10 pair sign-off |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | R10 sign-off |
 | Power | estimate | 74.5 mW a slice, 149.5 mW the pair | R10 sign-off |
 | Liberty against the extracted macro | within 10 ps | setup and hold arcs within 0.01 ps; clock-to-output fails (max -14.9 ps, min +45.6 ps at SS) | R10, `check_views` |
@@ -46,13 +46,12 @@ figures that rest on the typical-only SRAM views are estimates.
 
 The slice is **signed off**: the full `signoff run signoff/cdeq_slice.toml`
 on run R10 ended `SIGNOFF PASS` with 28 checks passed. The test top is **not
-signed off**: its full run on the R10 views ended `SIGNOFF OPEN` with 25
-checks passed and three open items in `signoff/pending`. Two of them are
-faults of the sign-off command at a level whose registers all sit inside
-hardened blocks (port budgets counted from the ideal edge, and seam nets
-joined by abutment read as unextracted), where the pair's flat timing stands
-in. The third is the static drop on VDD, 1.28% against 1.0%, with each
-slice's power applied at one node.
+signed off**: its full run on the R10 views ended `SIGNOFF OPEN` with 26
+checks passed. The two open items in `signoff/pending` are faults of the
+sign-off command at a level whose registers all sit inside hardened blocks
+(port budgets counted from the ideal edge, and seam nets joined by abutment
+read as unextracted), so their reasons start with 'tool:', and the pair's
+flat timing (`make pair-flat-timing`) stands in for them.
 
 Two own checks fail and are listed in `signoff/pending`: `check_views` on the
 clock-to-output arcs, since `write_timing_model` writes one arc an edge from
