@@ -39,7 +39,7 @@ figures that rest on the typical-only SRAM views are estimates.
 | DRC and LVS | no class beyond a stock block's | pass at both levels | R10 sign-off |
 | Power | estimate | 74.5 mW a slice, 149.5 mW the pair | R10 sign-off |
 | Liberty against the extracted macro | within 10 ps | setup and hold arcs within 0.01 ps; clock-to-output fails (max -14.9 ps, min +45.6 ps at SS) | R10, `check_views` |
-| Pair seam DRC and chain timing | clean, met | DRC pass (97 of 484 windows); seam setup +500.0 ps, hold +62.8 ps (flat) | R10 pair |
+| Pair seam DRC and chain timing | clean, met | DRC pass (3 random draws of 97 of 484 windows); seam setup +500.0 ps, hold +62.8 ps (flat) | R10 pair |
 | Pair flat timing | met in every mode | func met (+25.1 / +8.7 ps); shift/SS -22.7 ps on the reset bypass | R10 pair, `pair_flat_timing` |
 
 ## Status
