@@ -143,3 +143,12 @@ R08 to R10 added the post-route hold ECO stage. R09 rebuilt the slice from
 the RTL whose read data clears on a register reset, which stepped the outline
 to 198.72 x 99.36 um. R10 is R09's routed database with the ECO at a 12 ps
 margin and the first run to end SIGNOFF PASS.
+
+``make signoff`` was then run from a fresh clone at commit 934d39e, in an
+empty build folder on 8 threads, in 60 minutes. The slice's ECO report and
+final netlist came out identical to those of R10, and its sign-off ended
+SIGNOFF PASS with 29 checks passed, the record among them. The pair at that
+commit, with the earlier bump map, ended SIGNOFF OPEN with 26 passed (IR,
+parasitics and slack open). Of the own checks, the reset, scan shift,
+floorplan, SLVT and insertion checks passed, and check_views and the pair's
+flat timing failed as in the pending list, so the target ended with an error.
