@@ -21,7 +21,7 @@ export DESIGN BUILD_DIR CORNERS FLOW_HOME SDC_FUNC SCAN_REPLACE SCAN_STITCH
 OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON   = flow/common.tcl $(SDC_FUNC)
 
-.PHONY: synth floorplan scan place stitch repair detail report congestion check-floorplan \
+.PHONY: synth floorplan scan place stitch spares repair detail report congestion check-floorplan \
 	picture ci clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -66,6 +66,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan:      $(BUILD_DIR)/3_scan.odb
 place:     $(BUILD_DIR)/4_place.odb
 stitch:    $(BUILD_DIR)/5_stitch.odb
+spares:    $(BUILD_DIR)/5_spares.odb
 repair:    $(BUILD_DIR)/6_repair.odb
 detail:    $(BUILD_DIR)/7_detail.odb
 
@@ -101,8 +102,14 @@ $(BUILD_DIR)/5_stitch.odb: $(BUILD_DIR)/4_place.odb $(STAMP_DIR)/stitch
 $(eval $(call stage_stamp,$(STAMP_DIR)/stitch,$(BUILD_DIR)/5_stitch.odb,\
 	$(COMMON) flow/stitch.tcl $(SCAN_STITCH),$(SLICE_SETTINGS)))
 
+# Spare cell clusters
+$(BUILD_DIR)/5_spares.odb: $(BUILD_DIR)/5_stitch.odb $(STAMP_DIR)/spares
+	$(OPENROAD) -log $(BUILD_DIR)/5_spares.log flow/spares.tcl
+$(eval $(call stage_stamp,$(STAMP_DIR)/spares,$(BUILD_DIR)/5_spares.odb,\
+	$(COMMON) flow/spares.tcl,$(SLICE_SETTINGS)))
+
 # Electrical and timing repair
-$(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/5_stitch.odb $(STAMP_DIR)/repair
+$(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/5_spares.odb $(STAMP_DIR)/repair
 	$(OPENROAD) -log $(BUILD_DIR)/6_repair.log flow/repair.tcl
 $(eval $(call stage_stamp,$(STAMP_DIR)/repair,$(BUILD_DIR)/6_repair.odb,\
 	$(COMMON) flow/repair.tcl,$(SLICE_SETTINGS)))
@@ -141,12 +148,12 @@ $(eval $(call stage_stamp,$(STAMP_DIR)/picture,$(BUILD_DIR)/layout.png,scripts/l
 # Continuous integration: bench with mutants and coverage, the flow through
 # global placement and stitching, the early sign-off runs of both levels and
 # the floorplan check
-ci: $(BUILD_DIR)/5_stitch.odb
+ci: $(BUILD_DIR)/5_spares.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 		--out build/signoff/ci_function -j $(NUM_THREADS)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_stitch.odb -j $(NUM_THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_spares.odb -j $(NUM_THREADS)
 	$(MAKE) pair-ci-early
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_stitch.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_spares.odb
 
 # Clock tree to GDS and hand-off views
 include flow/backend.mk
@@ -169,7 +176,8 @@ scan-shift: $(SCAN_DB)
 dbuf-reads:
 	scripts/dbuf_reads.sh
 
-own-checks: xprop scan-shift dbuf-reads check-floorplan check-views check-slvt check-insertion
+own-checks: xprop scan-shift dbuf-reads check-floorplan check-views check-slvt check-insertion \
+	check-spares check-handoff-sdc
 
 # Each own check must fail on a planted fault
 own-check-faults: $(BUILD_DIR)/5_stitch.odb

@@ -699,6 +699,76 @@ and continue across an abutted seam, and they are the supply pins of the
 slice. The M8 and M9 pitch is set in the grid script and held to the static
 drop budget of section 12.5.
 
+11.7 Spare cells
+----------------
+
+Spare cells let a later functional change be made in metal alone. They stand
+in clusters, and every cluster holds the cells listed below, all RVT like most
+of the logic. The gates have a drive of 2 and the buffers and inverters a
+drive of 4, so that a spare can drive a few hundred um of wire.
+
+==================  ===========================  =====  ============================
+Function            Master                       Count  Use
+==================  ===========================  =====  ============================
+Inverter            ``INVx4_ASAP7_75t_R``        2
+Buffer              ``BUFx4_ASAP7_75t_R``        2
+NAND2               ``NAND2x2_ASAP7_75t_R``      2
+NOR2                ``NOR2x2_ASAP7_75t_R``       2
+AOI22               ``AOI22x1_ASAP7_75t_R``      1
+OAI22               ``OAI22x1_ASAP7_75t_R``      1
+XOR2                ``XOR2x2_ASAP7_75t_R``       1
+XNOR2               ``XNOR2x2_ASAP7_75t_R``      1
+Multiplexer         ``AO22x2_ASAP7_75t_R``       1      with the select inverter
+Select inverter     ``INVx2_ASAP7_75t_R``        1      for the multiplexer
+Flip-flop           ``SDFHx1_ASAP7_75t_R``       2      the design's register master
+Tie low             ``TIELOx1_ASAP7_75t_R``      3      12 inputs each at most
+==================  ===========================  =====  ============================
+
+The library has no two-input multiplexer, so the AO22 and its select inverter
+serve as one. A cluster holds 19 cells and 2.64 um2, packed into two rows of
+at most 5 um, or into three or six narrower rows where two rows do not fit.
+
+The clusters stand on a staggered grid, 13.5 um between grid rows and 27 um
+along them, with every other grid row shifted by 13.5 um. No point is then
+more than 13.5 um (Manhattan) from a grid point. Each cluster takes the free
+place nearest its grid point, within 6 um. Clusters are then added wherever a
+standard-cell site would otherwise lie more than 20 um from the bounding box
+of every cluster, which the grid leaves at the west and east edges and in the
+gaps of the delay buffer. Run R12 placed 58 clusters, 49 on the grid and 9
+added, with 1,102 cells and 153 um2, 2.4% of the standard-cell area at that
+stage. Around any cone of logic a few um across, the clusters within 20 um
+hold about five times the cells of one cluster, which covers a change of
+some 30 gates and 4 flops.
+
+No cluster stands in a macro halo, in the soft blockages at the channel mouth
+and the delay buffer gaps, within 2.16 um of a die edge, where the pins are,
+or in the chain strips, 5.4 um deep along the north and south edges from 5 um
+west of the first chain pin to 5 um east of the last. The channel between the
+banks takes clusters, since its rows hold logic as well.
+
+The clusters are inserted after global placement and scan stitching, and
+before repair and the clock tree. They are fixed and dont_touch, so repair,
+the tree, hold repair and detailed placement neither move, resize nor remove
+them. Every input is tied low by a tie cell of its own cluster, and every
+output is left open. The flops have D, SI and SE tied low and their clock pin
+on ``clk``, so the tree builder gives them leaves of the register tree and a
+spare flop needs no new clock branch. The flops take dont_touch only once the
+tree is built, since the tree builder cannot connect a dont_touch sink. The
+spare flops are kept off the scan chains, because a flop with no function
+adds a shift cycle and nothing to test, and because a later change can then
+rewire D, SI and SE without reordering a chain that test patterns rely on.
+
+A later change is made on the routed database of a release as a scripted
+ECO stage. The change takes the spares nearest the changed cone, disconnects
+their inputs from the tie net and connects them to the logic, and connects
+their outputs to the loads. The nets that it touches are routed again
+incrementally, then fill and the final stage run again. Only the wiring on
+M2 to M7 and the vias V1 to V6 may change. The cells, M1 and everything below
+it, the M8 and M9 grid, the pins and the outline stay as they are. A used
+spare flop stays off the chains unless the change also stitches it in, and
+``make check-spares`` checks the clusters of every build against the grid,
+the keep-outs and the places of the insertion stage.
+
 12 Budgets
 ==========
 

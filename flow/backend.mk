@@ -16,17 +16,25 @@ BACKEND_SETTINGS = DESIGN FLOW_HOME NUM_THREADS BACKEND_CORNERS
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner)_early.lib))
 
-.PHONY: cts groute droute eco fill final gds views handoff
+HANDOFF_MODES     = func shift
+MODE_SDC          = $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDC_DIR   = $(BUILD_DIR)/handoff_sdc
+HANDOFF_SDC_NAMES = $(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_SDC_FILES = $(addprefix $(HANDOFF_SDC_DIR)/,$(HANDOFF_SDC_NAMES))
 
-cts:     $(BUILD_DIR)/8_cts.odb
-groute:  $(BUILD_DIR)/9_groute.odb
-droute:  $(BUILD_DIR)/10_droute.odb
-eco:     $(BUILD_DIR)/10_eco.odb
-fill:    $(BUILD_DIR)/11_fill.odb
-final:   $(BUILD_DIR)/final.odb
-gds:     $(BUILD_DIR)/final.gds
-views:   $(VIEW_FILES)
-handoff: $(HANDOFF_DIR)/MANIFEST
+.PHONY: cts groute droute eco fill final gds views handoff-sdc handoff
+
+cts:         $(BUILD_DIR)/8_cts.odb
+groute:      $(BUILD_DIR)/9_groute.odb
+droute:      $(BUILD_DIR)/10_droute.odb
+eco:         $(BUILD_DIR)/10_eco.odb
+fill:        $(BUILD_DIR)/11_fill.odb
+final:       $(BUILD_DIR)/final.odb
+gds:         $(BUILD_DIR)/final.gds
+views:       $(VIEW_FILES)
+handoff-sdc: $(HANDOFF_SDC_FILES)
+handoff:     $(HANDOFF_DIR)/MANIFEST
 
 # Clock tree, SRAM clock taps, post-tree repair
 $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_detail.odb $(STAMP_DIR)/cts
@@ -87,28 +95,44 @@ $(eval $(call stage_stamp,$(STAMP_DIR)/views,$(VIEWS_DIR)/$(DESIGN).lef,\
 # Hand-off
 # ----------------------------------------------------------------------------
 
+# Self-contained constraints, one file a mode and corner, with the port
+# delays counted from the clock pin. Each mode and corner gets a session of
+# its own, because OpenSTA cannot replace an input delay that was set with a
+# reference pin, so one session reads one mode's SDC only.
+$(HANDOFF_SDC_FILES) &: $(BUILD_DIR)/final.odb $(STAMP_DIR)/handoff_sdc
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+		CORNERS=$(corner) HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC=constraints/$(DESIGN)_$(mode).sdc \
+		HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) RUN=$(RUN) openroad -exit -no_init -threads $(NUM_THREADS) \
+		-log $(HANDOFF_SDC_DIR)/$(mode)_$(corner).log flow/handoff_sdc.tcl &&)) true
+$(eval $(call stage_stamp,$(STAMP_DIR)/handoff_sdc,$(firstword $(HANDOFF_SDC_FILES)),\
+	flow/common.tcl flow/handoff_sdc.tcl $(MODE_SDC),DESIGN FLOW_HOME VIEW_CORNERS RUN))
+
 # The folder handed to chip integration, and the one that the test top is
-# built from. MANIFEST names the checkout that assembled it.
-HANDOFF_SDC = constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+# built from. MANIFEST names the checkout that assembled it and the release,
+# if any. The project's own SDCs stay out of the folder, since they need the
+# sign-off procedures of this machine.
+RELEASE ?=
 
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_early.lib)
-HANDOFF_FILES = $(DESIGN).gds $(HANDOFF_VIEWS) $(notdir $(HANDOFF_SDC))
+HANDOFF_FILES = $(DESIGN).gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_NAMES)
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) MANIFEST) &: $(BUILD_DIR)/final.gds $(VIEW_FILES) \
-		$(STAMP_DIR)/handoff
+		$(HANDOFF_SDC_FILES) $(STAMP_DIR)/handoff
 	@mkdir -p $(HANDOFF_DIR)
-	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) MANIFEST)
+	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) MANIFEST $(notdir $(MODE_SDC)))
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_SDC) $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && \
 	tree=clean && if [ -n "$$changes" ]; then tree=modified; fi && \
 	cd $(HANDOFF_DIR) && { \
 		echo "design  $(DESIGN)"; \
 		echo "run     $(RUN)"; \
 		echo "commit  $$commit ($$tree)"; \
+		echo "release $(or $(RELEASE),none)"; \
 		echo; \
 		sha256sum $(HANDOFF_FILES); \
 	} > MANIFEST.new && mv MANIFEST.new MANIFEST
 $(eval $(call stage_stamp,$(STAMP_DIR)/handoff,$(HANDOFF_DIR)/MANIFEST,\
-	$(HANDOFF_SDC),DESIGN RUN VIEW_CORNERS))
+	$(HANDOFF_SDC_FILES),DESIGN RUN VIEW_CORNERS RELEASE))

@@ -8,8 +8,8 @@ PAIR_CHECKS_DIR ?= $(PAIR_BUILD_DIR)/checks
 
 # The checks read finished builds and never start one, so they have no file
 # prerequisites. Each fails when an input is missing.
-.PHONY: check-views check-slvt check-insertion pair-flat-timing seam-drc seam-drc-fault \
-	own-check-faults-more
+.PHONY: check-views check-slvt check-insertion check-spares check-handoff-sdc pair-flat-timing \
+	seam-drc seam-drc-fault own-check-faults-more worst-paths
 
 # Liberty views at SS, TT and FF against the extracted netlist
 check-views:
@@ -22,6 +22,24 @@ check-slvt:
 # Clock insertion delay at SS
 check-insertion:
 	scripts/check_insertion.sh $(BUILD_DIR) --sdc $(SDC_FUNC) --out $(CHECKS_DIR) \
+		--threads $(NUM_THREADS)
+
+# Spare cell clusters: contents, grid distance, keep-outs, ties and places
+# against the placement stage
+check-spares:
+	scripts/check_spares.sh $(BUILD_DIR) --out $(CHECKS_DIR) --threads $(NUM_THREADS)
+
+# Hand-off SDC of each mode and corner against the project's SDC, by the
+# worst slack of each port group on the extracted slice
+HANDOFF_CHECK_JOBS ?= 1
+check-handoff-sdc:
+	scripts/check_handoff_sdc.sh $(BUILD_DIR) --handoff $(HANDOFF_DIR) --out $(CHECKS_DIR)/handoff_sdc \
+		--threads $(NUM_THREADS) --jobs $(HANDOFF_CHECK_JOBS)
+
+# Worst setup path at SS and hold path at FF of each mode, three endpoints
+# each. A report for the run record, not a check of the slack.
+worst-paths:
+	scripts/worst_paths.sh $(BUILD_DIR) --endpoints 3 --out $(CHECKS_DIR)/worst_paths \
 		--threads $(NUM_THREADS)
 
 # Flat timing of the pair, setup at SS and hold at FF in both modes
@@ -50,6 +68,10 @@ own-check-faults-more:
 	scripts/check_views.sh $(BUILD_DIR) --corners SS --self --out $(CHECKS_DIR)/views \
 		--threads $(NUM_THREADS)
 	! scripts/check_views.sh $(BUILD_DIR) --corners SS --fault --out $(CHECKS_DIR)/views \
+		--threads $(NUM_THREADS)
+	! scripts/check_spares.sh $(BUILD_DIR) --fault cluster --out $(CHECKS_DIR) \
+		--threads $(NUM_THREADS)
+	! scripts/check_spares.sh $(BUILD_DIR) --fault float --out $(CHECKS_DIR) \
 		--threads $(NUM_THREADS)
 	! scripts/check_slvt.sh $(BUILD_DIR) --fault --out $(CHECKS_DIR) --threads $(NUM_THREADS)
 	! scripts/check_insertion.sh $(BUILD_DIR) --sdc $(SDC_FUNC) --fault --out $(CHECKS_DIR) \

@@ -167,6 +167,18 @@ foreach inst [$block getInsts] {
 }
 puts "delay buffers removed: $delay_buffers"
 
+# Spare flops
+# They are on the tree now, and take dont_touch like the rest of their
+# clusters.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops set dont_touch: $spare_flops"
+
 with_channel_open {
   detailed_placement
 }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/5_stitch.odb
+read_db $build_dir/5_spares.odb
 read_constraints
 
 # Scan enable and test mode stay free here. Under the mode's case analysis

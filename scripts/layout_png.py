@@ -32,11 +32,24 @@ LAYERS = [
     ("M6 pins", (60, 251), 0x40ff40, 0),
     ("M8", (80, 0), 0xc060ff, 5),
     ("M9", (90, 0), 0xffa040, 5),
+    ("spare clusters", (237, 0), 0xff0000, 0),
 ]
 
+# Spare cells are drawn grown by this much, so that a cluster shows at the
+# picture's scale
+SPARE_GROWTH_UM = 0.8
 
-def write_def(database, def_path):
-    script = f"read_db {database}\nwrite_def {def_path}\nexit\n"
+
+def write_def(database, def_path, spares_path):
+    script = (f"read_db {database}\nwrite_def {def_path}\n"
+              f"set out [open {spares_path} w]\n"
+              "set dbu [[ord::get_db_block] getDbUnitsPerMicron]\n"
+              "foreach inst [[ord::get_db_block] getInsts] {\n"
+              "  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {\n"
+              "    set box [$inst getBBox]\n"
+              "    puts $out [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]"
+              " [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]\n"
+              "  }\n}\nclose $out\nexit\n")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
     subprocess.run(["openroad", "-no_init", "-exit", handle.name], check=True,
@@ -83,8 +96,17 @@ def main():
 
     with tempfile.TemporaryDirectory() as work:
         def_path = os.path.join(work, "layout.def")
-        write_def(database, def_path)
+        spares_path = os.path.join(work, "spares.txt")
+        write_def(database, def_path, spares_path)
         layout = read_layout(def_path)
+        with open(spares_path) as handle:
+            spares = [[float(value) for value in line.split()] for line in handle if line.strip()]
+
+    spare_layer = layout.layer(237, 0)
+    top = layout.top_cell()
+    for x1, y1, x2, y2 in spares:
+        box = db.DBox(x1, y1, x2, y2).enlarged(SPARE_GROWTH_UM, SPARE_GROWTH_UM)
+        top.shapes(spare_layer).insert(box)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -105,7 +127,8 @@ def main():
     bbox = layout.top_cell().bbox()
     height = max(1, int(width * bbox.height() / max(1, bbox.width())))
     view.save_image(picture, width, height)
-    print(f"layout_png: {picture} {width} x {height}, {os.path.getsize(picture)} bytes")
+    print(f"layout_png: {picture} {width} x {height}, {os.path.getsize(picture)} bytes, "
+          f"{len(spares)} spare cells marked")
 
 
 if __name__ == "__main__":
