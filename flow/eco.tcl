@@ -5,16 +5,17 @@
 # Hold is repaired at global route on estimated wires. Extraction of the
 # routed block reads a few paths shorter than the estimate, most of all the
 # chain inputs, whose port budgets leave the least hold room. This stage
-# repairs hold at FF on the extracted parasitics and routes the block again.
-# The margin covers the change of the wires in that route (up to 8.4 ps at
-# one endpoint) and the block's hold in the test top's flat timing. Only new
-# and resized cells may move. A database with no endpoint under the margin
-# is written unchanged.
+# repairs slew and capacitance, and hold at FF, on the extracted parasitics
+# and routes the block again. The hold margin covers the change of the wires
+# in that route (up to 14.7 ps at an SRAM write-data pin in run R12) and the
+# block's hold in the test top's flat timing. Only new and resized cells may
+# move. A database with no endpoint under the margin and no pin over its
+# slew limit is written unchanged.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/backend_common.tcl
 
-set hold_margin_ps 12
+set hold_margin_ps 20
 if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
   set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
 }
@@ -59,9 +60,11 @@ time_with $build_dir/10_droute.spef
 report_stage 10_eco_before
 set misses [hold_misses $hold_margin_ps]
 puts "hold endpoints under $hold_margin_ps ps at [lindex $corners end]: $misses"
+set slew_misses [sta::max_slew_violation_count]
+puts "pins over their slew limit: $slew_misses"
 
-if {$misses == 0} {
-  puts "no hold ECO needed"
+if {$misses == 0 && $slew_misses == 0} {
+  puts "no ECO needed"
   save_stage 10_eco
   return
 }
@@ -92,6 +95,12 @@ puts "seam strips held back: [llength $seam_strips]"
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
+
+# Slew and capacitance repair on the extracted wires
+# The routed wires of a few high-fanout nets load their drivers more than the
+# global route did (53 pins over 320 ps at SS in run R12). The margin covers
+# the change of the wires in the route below.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Hold repair on the extracted wires; nets that the repair changes lose their
 # extracted parasitics and are timed without wire until the check below.
@@ -194,3 +203,4 @@ write_spef $build_dir/10_eco.spef
 time_with $build_dir/10_eco.spef
 report_stage 10_eco
 puts "hold endpoints under $hold_margin_ps ps after the ECO: [hold_misses $hold_margin_ps]"
+puts "pins over their slew limit after the ECO: [sta::max_slew_violation_count]"
