@@ -53,7 +53,8 @@ design_json=designs/cdeq_slice.json
 signoff_toml=signoff/cdeq_slice.toml
 checker=tb/dbuf_read_check.sv
 cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-for file in $design_json $signoff_toml $checker $cell_models rtl/cdeq_delay_buffer.sv; do
+for file in $design_json $signoff_toml $checker $cell_models rtl/cdeq_delay_buffer.sv \
+    tests/faults/dbuf_bank3_read_select.sed; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -104,7 +105,7 @@ if [ $fault -eq 1 ]; then
   cp $rtl_files "$work/rtl/" || fail "cannot copy the RTL to $work/rtl"
   rtl_files=$(for file in $rtl_files; do echo "$work/rtl/$(basename "$file")"; done)
   buffer=$work/rtl/cdeq_delay_buffer.sv
-  sed -i 's/^\( *assign read_select = \)\(read_enable & (read_address\[8:7\] == 2'"'"'(bank))\);$/\1(bank == 3) | (\2);/' "$buffer"
+  sed -i -f tests/faults/dbuf_bank3_read_select.sed "$buffer"
   cmp -s rtl/cdeq_delay_buffer.sv "$buffer" && fail "fault edit did not apply to $buffer"
   [ "$(grep -c 'assign read_select = (bank == 3) | (read_enable' "$buffer")" -eq 1 ] \
     || fail "fault edit gave an unexpected result in $buffer"

@@ -221,3 +221,28 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
+
+# Own check faults
+# Each is planted in a copy of the project and its builds, and every command
+# runs on one thread, so that -j N keeps to N threads. The seam delay of the
+# flat timing fault is added by the constraints, because the seam nets are
+# joined by abutment and have no parasitics to damage.
+
+# 1.5 ns on every southbound seam net, from a copy of the functional constraints
+[[fault]]
+name    = "pair_seam_delay"
+build   = "cat tests/faults/seam_delay.sdc >> constraints/cdeq_pair_func.sdc"
+command = "make pair-flat-timing PAIR_BUILD_DIR=$build PAIR_SLICE=$slice NUM_THREADS=1"
+says    = "seam north to south setup slack"
+needs   = ["$build/final.v", "$build/final.spef", "$slice/cdeq_slice.v", "$slice/cdeq_slice.spef"]
+release = true
+
+# Two M3 line ends 10 nm apart across the seam in the pair's GDS. The strip
+# check runs its deck on three threads, or it takes an hour.
+[[fault]]
+name    = "seam_m3_line_ends"
+build   = "tests/faults/seam_m3_ends.py $build/final.gds"
+command = "make seam-drc PAIR_BUILD_DIR=$build NUM_THREADS=3"
+says    = "rules fail at the seam: M3.S.1"
+needs   = ["$build/final.gds"]
+release = true
