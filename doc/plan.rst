@@ -853,15 +853,27 @@ pins and the pair or top level 1.0% from its bumps. The analysis assumes
 Hold is repaired after the clock tree and again at global route with a
 margin of 10 ps, on estimated wires. The extracted wires of the routed block
 read some paths shorter, most of all the chain inputs, whose port budgets
-leave the least hold room. A post-route stage therefore extracts the routed
-block and repairs hold at FF on those parasitics with a margin of 12 ps. The
-stage legalizes only the new cells and routes every signal net again on its
-guides, since a detailed route that kept the old wires stopped on pins without
-an access point. That route moves the wires a little, so the margin must
-cover the change as well as the block's hold in the test top's flat timing.
-At a margin of 6 ps one SRAM write-data pin came out at -2.4 ps after the
-route (run R09); at 12 ps the worst hold after the route was +8.7 ps with
-167 buffers added.
+leave the least hold room, and load a few high-fanout nets more than the
+global route did. A post-route stage therefore extracts the routed block,
+repairs slew and capacitance with a margin of 10%, and repairs hold at FF
+with a margin of 20 ps, on those parasitics. The stage legalizes only the new
+cells and routes every signal net again on its guides, since a detailed route
+that kept the old wires stopped on pins without an access point. That route
+moves the wires a little, so the margins must cover the change as well as the
+block's hold in the test top's flat timing.
+
+The margins follow from the runs listed below. With the spare cells of
+section 11.7 the route moved one SRAM write-data pin by 14.7 ps, and one net
+of 112 loads went over the slew limit after the route.
+
+=====  ===========  ===========  ======================  ==================
+Run    Hold margin  Slew repair  Hold after the route    Hold buffers added
+=====  ===========  ===========  ======================  ==================
+R09    6 ps         no           -2.4 ps                 not recorded
+R10    12 ps        no           +8.7 ps                 167
+R12    12 ps        no           -2.7 ps, 53 slew pins   157
+R13    20 ps        10%          +4.8 ps                 1,071
+=====  ===========  ===========  ======================  ==================
 
 12.7 Timing views
 -----------------

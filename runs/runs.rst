@@ -141,6 +141,24 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 52,356
      - 6,586.9
+   * - R12, spare cells
+     - GDS, views, sign-off
+     - +26.7
+     - 0
+     - -2.7
+     - 0
+     - clean
+     - 53,590
+     - 6,753.0
+   * - R13, ECO with slew repair
+     - GDS, views, hand-off, sign-off
+     - +39.9
+     - 0
+     - +4.8
+     - 0
+     - clean
+     - 54,505
+     - 6,820.0
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -167,3 +185,10 @@ with an empty build folder, on 8 threads. It rebuilt the slice identical to
 R10 (the same final netlist and ECO report), wrote the early and late views
 and the hand-off folder, and built the test top from that folder. Its record
 is "Release 1.0, run R11".
+
+R12 added the spare-cell clusters after scan stitching and failed sign-off
+on one hold endpoint and on the slew of one 112-load net after the route.
+R13 is R12's detailed route with an ECO that also repairs slew and repairs
+hold with a 20 ps margin. Its sign-off passed every check but the record,
+whose cell area had moved by 3.5%. Their record is "Spare cells, runs R12 and
+R13".
