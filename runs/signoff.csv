@@ -21,16 +21,16 @@ cdeq_slice,bench_bins_per_cycle,8
 cdeq_slice,bench_cycles,23600
 cdeq_slice,bench_hop_north_cycles,3
 cdeq_slice,bench_hop_south_cycles,3
-cdeq_slice,cell_area_um2,6586.94
+cdeq_slice,cell_area_um2,6819.97
 cdeq_slice,core_area_um2,19637.5
 cdeq_slice,die_area_um2,19744.8
 cdeq_slice,excepted_endpoints,2324
 cdeq_slice,exceptions,16
-cdeq_slice,hold_slack_ns,0.008669
+cdeq_slice,hold_slack_ns,0.00481
 cdeq_slice,max_delays_ns,1
 cdeq_slice,period_ns,1
-cdeq_slice,power_mw,74.5394
-cdeq_slice,setup_slack_ns,0.039473
+cdeq_slice,power_mw,74.9511
+cdeq_slice,setup_slack_ns,0.039869
 cdeq_slice,synth_cells,48405
 cdeq_slice,timed_endpoints,20602
-cdeq_slice,wire_length_um,235545
+cdeq_slice,wire_length_um,238195
