@@ -147,10 +147,13 @@ grep -q '^\[ERROR' "$work/openroad.log" && fail "openroad reported an error, see
 # has the same function, so the netlist is mapped onto the RVT names.
 sed -E 's/^( *[A-Za-z0-9]+)_ASAP7_75t_(L|SL) /\1_ASAP7_75t_R /' "$work/netlist.v" > "$work/netlist_rvt.v"
 
+# Spare flops stay off the chains (specification, section 11.7)
+spares=$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_R spare_[0-9]+_flop_[0-9]+ ' "$work/netlist_rvt.v")
 flops=$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_R ' "$work/netlist_rvt.v")
-[ "$flops" -eq "$listed" ] || fail "netlist holds $flops scan flops, $chains lists $listed"
+flops=$((flops - spares))
+[ "$flops" -eq "$listed" ] || fail "netlist holds $flops scan flops besides $spares spares, $chains lists $listed"
 sed -i -E 's/^( *)SDFH(x[0-9]+)_ASAP7_75t_R /\1cdeq_scan_sdfh\2 /' "$work/netlist_rvt.v"
-echo "scan_shift: $odb, $flops scan flops in 8 chains, $simulator"
+echo "scan_shift: $odb, $flops scan flops in 8 chains, $spares spare flops off them, $simulator"
 
 # -----------------------------------------------------------------------------
 # Simulation
