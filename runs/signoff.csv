@@ -9,11 +9,11 @@ cdeq_pair,core_area_um2,46422.7
 cdeq_pair,die_area_um2,46656
 cdeq_pair,excepted_endpoints,16
 cdeq_pair,exceptions,8
-cdeq_pair,hold_slack_ns,-0.229173
+cdeq_pair,hold_slack_ns,-0.193585
 cdeq_pair,max_delays_ns,1
 cdeq_pair,period_ns,1
 cdeq_pair,power_mw,149.464
-cdeq_pair,setup_slack_ns,-0.324925
+cdeq_pair,setup_slack_ns,-0.318398
 cdeq_pair,synth_cells,0
 cdeq_pair,timed_endpoints,2222
 cdeq_pair,wire_length_um,9341.2
