@@ -1,7 +1,7 @@
 .. ===========================================================================
 .. chain_pins.rst    Chain pins of the slice abstract
 .. ===========================================================================
-.. Generated with: scripts/chain_pin_table.py --list-uneven 'chain_*' build/r10/views/cdeq_slice.lef --output doc/chain_pins.rst
+.. Generated with: scripts/chain_pin_table.py --list-uneven 'chain_*' build/r13/views/cdeq_slice.lef --output doc/chain_pins.rst
 
 =======================  ===  =====  =====  ========  ===============  ========  =====
 Pins                     Dir  Edge   Layer  Width um  First offset um  Pitch um  Count

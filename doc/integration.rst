@@ -17,12 +17,17 @@ so the chain joins at each seam without a wire. The function, floorplan and
 budgets are given in the Equalizer slice specification, and the ports and
 registers in the Equalizer slice interface.
 
-Measured figures come from run R10, the signed-off slice, or from the test top
-``cdeq_pair`` built on its views (run R10 pair), and the run is named with
-each. Run R11, release 1.0, rebuilt the slice identical to R10 from a clean
-checkout and built the test top from its hand-off folder, so these figures
-stand for R11 as well. Figures that rest on the typical-only SRAM views are marked as
-estimates.
+Measured figures come from run R14, release 1.1, which is ``make signoff``
+from a clean checkout. The checkout was cloned at commit bf09813 and brought
+forward to commit 1b6302a while the slice was in its ECO stage. The two
+commits differ only in documents and in the sign-off record, so every design
+and flow file is the same. R14 builds the slice and its hand-off folder, and
+then the test top ``cdeq_pair`` from that folder alone. Run R13 built the
+slice by the same flow from the same inputs. Its final netlist, DEF, abstract
+and timing models are identical to those of R14, and its parasitics differ
+only in their date line, so the slice figures measured on R13's database
+stand for R14. The run is named with each figure.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 2 Placement and abutment
 ========================
@@ -60,7 +65,7 @@ north or south edge, 81 on each. They run from x = 10 um eastward on M5
 tracks clear of the M5 supply straps, 0.384 um apart, with a wider step where
 a strap passes. Every north pin has its partner on the south edge at the same
 offset, layer and width, so ``chain_s_*`` of one slice lands on ``chain_n_*``
-of the slice below. The table below gives the pins of the abstract of run R10
+of the slice below. The table below gives the pins of the abstract of run R14
 by bus, as runs of evenly spaced pins. Offsets are pin centres from the
 slice's west edge.
 
@@ -74,9 +79,18 @@ M2 to M7, open only at the chain pins. With the inset rows it keeps every
 signal wire and every cell of a slice at least 0.2 um from those of its
 neighbour, except the chain pins, which meet. The M8 straps stay at least
 0.5 um from both edges, and the M9 supply pins run from edge to edge and
-continue across the seam. Sign-off's DRC of the test top found no marker
-outside the classes that stock blocks break, on three random draws of 97 of
-the die's 484 windows of 10 um (run R10 pair).
+continue across the seam.
+
+Sign-off's DRC of the test top runs the platform's deck on a random draw of
+97 of the die's 484 windows of 10 um. Six draws on the test top of run R10,
+with the default seed and seeds 2 to 6, found no marker outside the classes
+that stock blocks break and covered 21 of the 44 windows along the seam (run
+record "DRC along the seam of the test top"). ``make seam-drc`` covers the
+whole seam. It runs the same deck on a strip one window high on each side of
+the seam and on the strip's two halves, and fails on any marker of the strip
+that neither half repeats, which only the abutment can cause. On the test
+top of run R11 it passed, every marker of the seam band being repeated in a
+half strip (run record "Release 1.0, run R11").
 
 3 Routing over the slice
 ========================
@@ -102,7 +116,7 @@ M9        everything outside the supply pins    nothing
 
 The reserved tracks are every third M7 track, evenly interleaved, and they
 line up through a column and across columns whose origins keep the 8.64 um
-grid. The final DEF of run R10 has no M7 wire or via on them and none in the
+grid. The final DEF of run R14 has no M7 wire or via on them and none in the
 seam strips, and the abstract leaves them open from edge to edge, so the top
 can carry M7 nets across the seams of a column. The test top uses M8 and
 M9 over the slices for its own grid (Equalizer slice specification,
@@ -147,16 +161,18 @@ drops are given below.
 =========================  ======  =====  =====  ================
 Level                      Share   VDD    VSS    Run
 =========================  ======  =====  =====  ================
-Slice, from its M9 pins    1.0%    0.76%  0.63%  R10 sign-off
-Test top, from its bumps   1.0%    0.37%  0.52%  R10 pair sign-off
+Slice, from its M9 pins    1.0%    0.71%  0.63%  R14 sign-off
+Test top, from its bumps   1.0%    0.37%  0.53%  R14 pair sign-off
 =========================  ======  =====  =====  ================
 
 The test top's figures are estimates, since sign-off applies each slice's
-power (74.5 mW, itself an estimate on the typical-only SRAM views) at one node
-near its centre. Its bumps are 12 um pads, each centred on one M9 strap of its
-net, with VDD and VSS alternating along every row and the rows 24.3 um apart
-through each slice's centre. A top that feeds a column must hold its own drop
-to the M9 pins within 1.0% with every slice drawing that power.
+power at one node near its centre, at the 74.5 mW recorded for the slice of
+release 1.0, itself an estimate on the typical-only SRAM views. Its bumps are
+12 um pads, each centred on one M9 strap of its net, with VDD and VSS
+alternating along every row and the rows 24.3 um apart through each slice's
+centre. The slice's own sign-off reads 75.0 mW on run R14. A top that feeds a
+column must hold its own drop to the M9 pins within 1.0% with every slice
+drawing that power.
 
 5 Clocks
 ========
@@ -167,24 +183,24 @@ to the M9 pins within 1.0% with every slice drawing that power.
 ``clk`` (1.0 GHz) and ``clk_reg`` (250 MHz, asynchronous to ``clk``) enter on
 the west edge, ``clk`` at its middle, with the resets and test controls near
 them. These pins are listed below. Each is 0.024 um wide and 0.24 um deep on
-M4, and its capacitance is read from the views.
+M4, and its capacitance is read from the views of run R14.
 
 =============  ===========  ==================================
 Pin            y centre um  Capacitance SS / TT / FF fF
 =============  ===========  ==================================
-``clk``        49.692       2.46 / 2.65 / 2.92
-``rst_n``      69.612       1.54 / 1.57 / 1.61
-``test_mode``  73.692       1.26 / 1.30 / 1.34
-``scan_en``    73.932       1.27 / 1.35 / 1.49
-``rst_reg_n``  74.172       1.31 / 1.34 / 1.38
-``clk_reg``    74.412       6.84 / 7.20 / 7.76
+``clk``        49.692       2.48 / 2.66 / 2.93
+``rst_n``      69.612       1.22 / 1.26 / 1.30
+``test_mode``  73.692       1.41 / 1.44 / 1.49
+``scan_en``    73.932       1.28 / 1.36 / 1.50
+``rst_reg_n``  74.172       1.30 / 1.33 / 1.38
+``clk_reg``    74.412       7.34 / 7.70 / 8.26
 =============  ===========  ==================================
 
 5.2 Insertion delay
 -------------------
 
 Every slice has the same clock tree. Its insertion delay was measured on the
-extracted slice of run R10 in OpenROAD, one session a corner, with the
+extracted slice of run R14 in OpenROAD, one session a corner, with the
 functional constraints and propagated clocks. The constraints drive each
 clock pin from a ``BUFx2_ASAP7_75t_R`` and derate by 5% (early 0.95, late
 1.05). The arrivals at the register clock pins are given below in ps. The
@@ -197,40 +213,43 @@ estimates.
 Corner  Clock        Mean   Late,           Late,           Early,
                             registers       SRAMs           registers
 ======  ===========  =====  ==============  ==============  ==============
-SS      ``clk``      282.5  268.0 to 327.1  323.0 to 335.5  226.6 to 282.3
-TT      ``clk``      218.2  202.5 to 255.9  249.7 to 258.0  172.7 to 221.1
-FF      ``clk``      181.2  165.6 to 214.9  205.8 to 213.4  141.9 to 186.0
-SS      ``clk_reg``  141.9  120.4 to 191.7  none            101.6 to 159.8
-TT      ``clk_reg``  102.1   86.9 to 136.8  none             73.8 to 115.0
-FF      ``clk_reg``   80.0   68.1 to 106.4  none             58.4 to  90.3
+SS      ``clk``      273.2  259.0 to 316.5  314.9 to 326.0  218.1 to 272.6
+TT      ``clk``      210.2  194.6 to 248.5  240.8 to 251.9  165.4 to 214.2
+FF      ``clk``      173.9  158.1 to 209.2  197.9 to 210.8  135.2 to 180.7
+SS      ``clk_reg``  145.0  123.8 to 193.9  none            104.5 to 161.9
+TT      ``clk_reg``  104.4   89.6 to 138.1  none             76.0 to 116.3
+FF      ``clk_reg``   81.7   70.3 to 107.0  none             60.1 to  90.9
 ======  ===========  =====  ==============  ==============  ==============
 
-The ``clk`` tree has 4,669 register sinks and 6 SRAM sinks, and the
-``clk_reg`` tree 77 register sinks. The latest arrival at SS is 335.5 ps
-against the specification's 350 ps.
+The ``clk`` tree has 4,785 register sinks and 6 SRAM sinks, and the
+``clk_reg`` tree 77 register sinks. The register sinks of ``clk`` include the
+116 spare flops of the 58 spare cell clusters (Equalizer slice specification,
+section 11.7), which count in the mean and the ranges like any other
+register. The latest arrival at SS is 326.0 ps against the specification's
+350 ps.
 
 The views carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, the same in the late and the
 early view of a corner. They are the earliest early and the latest late
 arrival over every register and SRAM clock pin, with an ideal edge at the pin
-and no derate. Measured that way on run R10, the arrivals agreed with the
+and no derate. Measured that way on run R14, the arrivals agreed with the
 arcs to 0.01 ps. The rise arcs are given below in ps, with the mean arrival
-for an ideal edge beside them. The maximum of ``clk`` at SS and TT ends on an
-SRAM clock pin and is an estimate.
+for an ideal edge beside them. The maximum of ``clk`` ends on an SRAM clock
+pin at every corner and is an estimate.
 
 ======  ===============  ===============  ====================
 Corner  ``clk``          ``clk_reg``      Mean, ideal edge
         min / max        min / max        ``clk`` / ``clk_reg``
 ======  ===============  ===============  ====================
-SS      226.2 / 303.9    74.0 / 144.2     268.2 / 106.0
-TT      173.6 / 235.6    56.5 / 105.7     208.8 /  79.1
-FF      143.4 / 197.3    46.8 /  84.6     174.3 /  64.2
+SS      217.1 / 294.8    74.8 / 144.0     258.7 / 106.7
+TT      165.8 / 229.6    57.4 / 105.5     200.7 /  79.9
+FF      136.3 / 193.5    47.8 /  84.4     167.1 /  65.0
 ======  ===============  ===============  ====================
 
 The insertion grows with the transition at the pin, which the scalar arcs do
-not model. At SS the mean of ``clk`` is 282.5 ps behind a ``BUFx2`` and
-268.2 ps behind an ideal edge, and that of ``clk_reg``, whose pin load is
-6.8 fF, 141.9 against 106.0 ps. The top must drive each clock pin with a strong
+not model. At SS the mean of ``clk`` is 273.2 ps behind a ``BUFx2`` and
+258.7 ps behind an ideal edge, and that of ``clk_reg``, whose pin load is
+7.3 fF, 145.0 against 106.7 ps. The top must drive each clock pin with a strong
 buffer close to it and confirm the result in flat timing.
 
 5.3 Balancing the top's tree
@@ -252,32 +271,31 @@ and the port budgets.
 The test top feeds both slices from one ``BUFx12f_ASAP7_75t_R`` root per clock,
 4 um from its west edge and halfway between the two pins, without a tree
 builder. Its arrivals at the slice pins after extraction are given below,
-late at SS and early at FF (run R10 pair).
+late at SS and early at FF (run R14).
 
 =============  ===============  ===============
 Pin            ``u_north``      ``u_south``
 =============  ===============  ===============
 ``clk``        53.4 / 27.3 ps   50.1 / 24.3 ps
-``clk_reg``    78.7 / 41.5 ps   77.3 / 40.3 ps
+``clk_reg``    79.7 / 42.2 ps   78.2 / 41.0 ps
 =============  ===============  ===============
 
 The worst chain paths across its seam in the flat timing of both slices'
-netlists and parasitics are given below (run record "Test top on the early
-and late slice views").
+netlists and parasitics are given below (run R14, ``make pair-flat-timing``).
 
 =====================================  ===========  ==========
 Path                                   Setup, SS    Hold, FF
 =====================================  ===========  ==========
-``u_north`` sums south to ``u_south``  +500.0 ps    +81.0 ps
-``u_south`` tokens north to            +571.8 ps    +60.4 ps
+``u_north`` sums south to ``u_south``  +466.4 ps    +90.8 ps
+``u_south`` tokens north to            +554.3 ps    +65.7 ps
 ``u_north``
 =====================================  ===========  ==========
 
 These figures already hold the spread of the chain registers inside each
-slice. At FF the registers behind the chain inputs see ``clk`` 192.5 to
-204.2 ps late and those behind the chain outputs 166.3 to 173.0 ps early
-(run R10). The northward hold margin of 60.4 ps bounds the top's skew, so at
-FF the late arrival at the ``clk`` pin of any slice must stay less than 60 ps
+slice. At FF the registers behind the chain inputs see ``clk`` 188.6 to
+196.6 ps late and those behind the chain outputs 162.0 to 169.5 ps early
+(run R14). The northward hold margin of 65.7 ps bounds the top's skew, so at
+FF the late arrival at the ``clk`` pin of any slice must stay less than 65 ps
 after the early arrival at the ``clk`` pin of either neighbour. Setup leaves
 far more room.
 
@@ -395,7 +413,7 @@ register there would delay the tokens without lowering their count, and the
 slices beyond it would then no longer count down to the same cycle. The
 route's delay, the two slices' port arcs from their views and the skew
 between their ``clk`` pins must fit one ``clk`` period with the 30 ps
-uncertainty. At a seam these paths leave +500.0 ps of setup slack at SS
+uncertainty. At a seam these paths leave +466.4 ps of setup slack at SS
 (section 5.3), which is the room left for the route and the skew. Their hold
 follows the rule of section 5.3. Slices of one polarization must receive
 their block starts in the same cycle so that they swap on the same block.
@@ -429,12 +447,12 @@ Model                              Arrivals  Read with              Serves
 The setup, hold and clock tree arcs of the two models are the same. The early
 model's clock-to-output arcs are the late ones moved by the difference of the
 early and late arrival at each output, since a model holds one arc an edge
-and the two arrivals differ by 15 to 31 ps at SS. Against the extracted slice
-of run R10 the clock-to-output arcs agree within 0.80 ps at SS, 0.77 ps at TT
-and 0.78 ps at FF, and the setup and hold arcs within 0.01 ps (run record
-"R10 views"). The models are written without derates, output loads or input
-drivers, so the top applies its own OCV and its real loads and drivers to
-them.
+and the two arrivals differ by 7 to 32 ps at SS. Against the extracted slice
+of run R14 the clock-to-output arcs agree within 0.71 ps at SS, 0.68 ps at TT
+and 0.69 ps at FF, and the setup and hold arcs within 0.01 ps, as measured by
+``make check-views``. The models are written without derates, output loads
+or input drivers, so the top applies its own OCV and its real loads and
+drivers to them.
 
 Sign-off reads one Liberty a corner, so the test top's configuration gives
 it the late model at SS and TT and the early model at FF, where hold binds.
@@ -465,42 +483,70 @@ File                           Contents
 ``cdeq_slice.v``               final netlist without fill and tap cells
 ``cdeq_slice.spef``            parasitics extracted from the routed slice,
                                one RC corner for every corner
-``cdeq_slice_func.sdc``        constraints of the ``func`` mode
-``cdeq_slice_shift.sdc``       constraints of the ``shift`` mode
-``MANIFEST``                   checksum of every file in the folder
+``cdeq_slice_func_SS.sdc``     constraints of the ``func`` mode at SS
+``cdeq_slice_func_TT.sdc``     constraints of the ``func`` mode at TT
+``cdeq_slice_func_FF.sdc``     constraints of the ``func`` mode at FF
+``cdeq_slice_shift_SS.sdc``    constraints of the ``shift`` mode at SS
+``cdeq_slice_shift_TT.sdc``    constraints of the ``shift`` mode at TT
+``cdeq_slice_shift_FF.sdc``    constraints of the ``shift`` mode at FF
+``MANIFEST``                   design, run, commit and release of the folder,
+                               and the checksum of every file in it
 =============================  ===============================================
 
-Both SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
-and take their port delays from ``at_mean_arrival``, which names as reference
-pin the register whose clock arrival lies nearest the mean. A top that reads
-them without those procedures must replace ``[at_mean_arrival clk]`` by
-``-clock clk``, and likewise for ``clk_reg``. It must then add the mean
-register clock arrival to every input delay and subtract it from every output
-delay, maximum and minimum alike, with one SDC for each corner. The means are
-282.5, 218.2 and 181.2 ps for ``clk`` and 141.9, 102.1 and 80.0 ps for
-``clk_reg`` at SS, TT and FF (section 5.2).
+The six SDC files are self-contained. The project's own constraints of each
+mode count the port budgets from the clock arrival at the register nearest
+the mean of section 5.2, which a procedure of the sign-off command finds, so
+they stay out of the folder. ``make handoff-sdc`` writes one hand-off file a
+mode and corner, each in an OpenROAD session of its own, from the project's
+constraints on the routed slice and its extracted parasitics at that corner.
+Every port delay holds the reference register's arrival as a number, added
+at inputs and subtracted at outputs, the late arrival on ``-max`` and the
+early one on ``-min``. No file sources a procedure, sets a variable or names
+a reference pin. The header of each file names the run and commit that it was
+made from and lists its reference registers.
+
+The folder of release 1.1 was assembled by run R14 at commit 1b6302a, which
+its ``MANIFEST`` names with a clean tree and the line ``release 1.1``. The
+reference arrivals of its SDC files are listed below in ps, early / late.
+
+=========  ======  ===================  ===================
+Mode       Corner  ``clk``              ``clk_reg``
+=========  ======  ===================  ===================
+``func``   SS      253.21 / 293.15      106.56 / 126.51
+``func``   TT      194.87 / 225.58       78.11 /  92.38
+``func``   FF      161.52 / 186.38       62.29 /  73.05
+``shift``  SS      255.55 / 296.18      105.28 / 124.85
+``shift``  TT      197.46 / 228.66       76.84 /  90.74
+``shift``  FF      163.87 / 189.61       61.02 /  71.44
+=========  ======  ===================  ===================
+
+``make check-handoff-sdc`` times the extracted slice under each hand-off file
+and under the project's constraints of the same mode and corner, and requires
+the worst slack of every port group to agree within 1 ps. On the slice of
+run R14 all 114 group slacks of the two modes at SS, TT and FF agree within
+0.01 ps.
 
 11 Open items
 =============
 
-The slice of run R10 is signed off, with ``SIGNOFF PASS`` on 28 checks. The
-test top built on it is not, since its full run ended ``SIGNOFF OPEN`` with 26
-checks passed. The open items of the sign-off record stand as listed below,
-on run R10's views of the current flow. All are faults of the sign-off
-command at a level whose registers all sit inside hardened slices, and the
+The slice of run R14 is signed off, with ``SIGNOFF PASS`` on 30 checks. The
+test top built on it is not, since its full run ended ``SIGNOFF OPEN``. The
+open items of the sign-off record stand as listed below (run R14). All are
+faults of the sign-off command at a level whose registers all sit inside
+hardened slices, they read the same with sign-off 1.6d as before, and the
 test top's flat timing stands in for them.
 
 ===========================  ==================  ===================================
 Item                         Figure              Cause
 ===========================  ==================  ===================================
-Test top, output setup,      -312.1 ps (SS),     The pair's port budgets count from
-``func`` at SS and TT        -101.7 ps (TT)      the ideal edge, because sign-off
+Test top, output setup,      -318.4 ps (SS),     The pair's port budgets count from
+``func`` at SS and TT        -105.7 ps (TT)      the ideal edge, because sign-off
                                                  finds no register at the pair, so
                                                  the slices' insertion reads as a
                                                  miss.
-Test top, hold, ``func``     -229.2 ps (SS),     The same cause, at the pair's
-and ``shift`` at SS, TT      -178.9 ps (TT),     clocked inputs.
-and FF                       -155.6 ps (FF),
+Test top, hold, ``func``     -193.6 ps (SS),     The same cause, at the pair's
+and ``shift`` at SS, TT      -161.6 ps (TT),     clocked inputs.
+and FF                       -145.2 ps (FF),
                              in each mode
 Test top, parasitics at SS,  81 seam nets        The seam nets are joined by
 TT and FF                                        abutment and have no wire, which
@@ -509,8 +555,8 @@ TT and FF                                        abutment and have no wire, whic
 ===========================  ==================  ===================================
 
 The test top's flat timing passes in both modes, with setup at SS of
-+25.1 ps in ``func`` and +329.9 ps in ``shift`` and hold at FF of +8.7 ps in
-both. It counts the pair's port budgets from the slices' mean register
-arrival, 325.8 ps at SS (run record "Test top on the early and late slice
-views"). The views of the current flow pass the comparison with the extracted
-slice at every corner (section 9).
++9.9 ps in ``func`` (at the pair's ``scan_u0_out[0]``) and +350.9 ps in
+``shift``, and hold at FF of +4.8 ps in both (run R14). It counts the pair's
+port budgets from the slices' mean register arrival, 316.5 ps at SS. The
+views pass the comparison with the extracted slice at every corner
+(section 9).

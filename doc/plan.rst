@@ -734,9 +734,10 @@ more than 13.5 um (Manhattan) from a grid point. Each cluster takes the free
 place nearest its grid point, within 6 um. Clusters are then added wherever a
 standard-cell site would otherwise lie more than 20 um from the bounding box
 of every cluster, which the grid leaves at the west and east edges and in the
-gaps of the delay buffer. Run R12 placed 58 clusters, 49 on the grid and 9
+gaps of the delay buffer. The clusters must hold at least 1.5% of the
+placed standard-cell area. Run R12 placed 58 clusters, 49 on the grid and 9
 added, with 1,102 cells and 153 um2, 2.4% of the standard-cell area at that
-stage. Around any cone of logic a few um across, the clusters within 20 um
+stage and 2.26% of the routed block's (run R14). Around any cone of logic a few um across, the clusters within 20 um
 hold about five times the cells of one cluster, which covers a change of
 some 30 gates and 4 flops.
 
