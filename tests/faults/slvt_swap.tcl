@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster ${stem}SL]
+
+  # Spare cells are dont_touch, and the fault swaps them too
+  $inst setDoNotTouch 0
   if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
     error "slvt_swap: no SLVT twin of [$master getName] for [$inst getName]"
   }
