@@ -10,82 +10,101 @@ banks (`fakeram7_64x256`) are crossfaded over 16 blocks on each update, and a
 the downstream error. The chip arrays 64 slices in one chain; `cdeq_pair` is
 the test top of two slices abutted north to south.
 
-![cdeq_slice, routed and filled (run R11)](runs/cdeq_slice_r11.png)
+![cdeq_slice, routed and filled, spare clusters in red (run R14)](runs/cdeq_slice_r14.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
 for the top-level owner in `doc/integration.rst`.
 
+## Release 1.1
+
+Release 1.1 is commit 3d75750, built by run R14: `make signoff
+NUM_THREADS=8 RELEASE=1.1` from a clean checkout with an empty `build/`,
+started at commit bf09813. The commits between change no input of a layout
+stage (run record "Release 1.1, run R14").
+
+- The slice's full sign-off run ended `SIGNOFF PASS` with 30 checks passed,
+  lock, faults and record among them. Its `--release` run and the test
+  top's were not finished at this commit.
+- The test top's tool rows were tried again with signoff 1.6d and fail as
+  before. The flat timing of the pair stands in for them and passes.
+
+Release 1.1 adds to release 1.0:
+
+- Spare cells for metal-only changes (specification, section 11.7): 58
+  clusters of 19 cells on a staggered grid, 2.3% of the cell area, every
+  site within 20 um of a cluster, checked by `make check-spares`.
+- Self-contained hand-off constraints: one SDC a mode and corner with the
+  clock arrivals written into the port delays, checked against the
+  project's SDC by `make check-handoff-sdc`.
+- The planted fault of every own check registered as a sign-off `[[fault]]`,
+  so that `faults` is judged.
+- A post-route ECO that also repairs slew, with a 20 ps hold margin
+  (specification, section 12.6). The cost of the spares is recorded in the
+  run record "Spare cells, runs R12 and R13".
+
 ## Release 1.0
 
-Release 1.0 is commit b3fc809, built by run R11: `make signoff` from a clean
-checkout with an empty `build/` on 8 threads, which rebuilt the slice
-identical to run R10 (same final netlist and ECO report) and built its
-hand-off folder and the test top from it.
+Release 1.0 is commit b3fc809, built by run R11 (run record "Release 1.0,
+run R11"). It rebuilds with:
 
-- The slice is **signed off**. Its full sign-off ended `SIGNOFF PASS` with 28
-  checks passed, and `signoff run signoff/cdeq_slice.toml --release` ended
-  `SIGNOFF PASS` as well.
-- The test top is **not signed off**. Its full sign-off ended `SIGNOFF OPEN`
-  with 26 checks passed, and its `--release` run, which takes no pending
-  list, ended `SIGNOFF FAIL` on the same two checks. The open items are eight
-  slack items and three parasitics items, listed in `signoff/pending` with
-  reasons that start with 'tool:'. Sign-off's port budgets at a top whose
-  registers all sit inside hardened blocks count from the ideal edge, and its
-  parasitics check reads the 81 seam nets, joined by abutment without a
-  wire, as unextracted. The project's flat timing of the pair
-  (`make pair-flat-timing`) stands in for them and passes in both modes.
-- Every own check passes on run R11 (section "Status" below). The seam DRC
-  and delay-buffer read checks landed after commit b3fc809 and ran on the
-  builds of R11 (run record "Release 1.0, run R11").
-- The hand-off folder (`make handoff`) holds the files that the test top was
-  built from, with a manifest naming commit b3fc809.
+    git clone <repository> cdeq && cd cdeq && git checkout b3fc809
+    mkdir -p build && make signoff NUM_THREADS=8
 
-![cdeq_pair: u_north above u_south, their SRAMs and the seam (run R11)](runs/cdeq_pair_r11.png)
+Its hand-off folder is `build/cdeq_slice/handoff`. Its manifest names the
+commit but no release, since the release line came with release 1.1.
+
+![cdeq_pair: u_north above u_south, their SRAMs and the seam (run R14)](runs/cdeq_pair_r14.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of run
-R11 at commit b3fc809, unless another run is named. Figures that rest on the
+R14, unless another run is named. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +39.5 ps (func), +360.0 ps (shift) | R11 sign-off |
-| Hold at FF | slack >= 0 | +8.7 ps, both modes | R11 sign-off |
-| Insertion delay at SS | at most 350 ps | 282.5 ps mean, 335.5 ps latest (`check_insertion`) | R11 |
-| Clock slew at TT | at most 60 ps | 37.2 ps | R11 sign-off |
-| Port-register skew | 50 ps (`clk`), 200 ps (`clk_reg`) | 33.8 ps worst | R11 sign-off |
-| SLVT share | at most 32% of cells | 0.28% (`check_slvt`) | R11 |
-| Cells | about 50,000 placed | 48,405 synthesized, 52,356 placed | R11 sign-off |
-| Outline (goal) | 19,745 um2 at most, 2:1 at 52% starting utilization | 198.72 x 99.36 um, 19,744.8 um2, 50.99% | R11 sign-off |
-| Bin throughput | 8 bins a cycle | 8.0 | R11 sign-off, bench `test=workload` |
-| Chain hop south / north | at most 3 cycles | 3 / 3 | R11 sign-off, bench `test=workload` |
-| Static IR drop, slice | 1.0% | VDD 0.76%, VSS 0.63% | R11 sign-off |
-| Static IR drop, test top | 1.0% | VDD 0.37%, VSS 0.52%, estimate | R11 pair sign-off |
-| DRC and LVS | no class beyond a stock block's | pass at both levels | R11 sign-off |
-| Seam DRC of the test top | clean | no marker from the abutment over the whole seam (own strip check); sign-off passed on the 21 of 44 seam windows that its draws took | R11, `seam_drc` |
-| Power | estimate | 74.5 mW a slice, 149.5 mW the pair | R11 sign-off |
-| Liberty against the extracted macro | within 10 ps | within 0.80 ps (SS), 0.77 ps (TT), 0.78 ps (FF), late and early models | R11, `check_views` |
-| Pair flat timing, seam | met | setup +500.0 / +571.8 ps at SS, hold +81.0 / +60.4 ps at FF (south / north) | R11, `pair_flat_timing` |
-| Pair flat timing, whole top | met in every mode | func +25.1 / +8.7 ps, shift +329.9 / +8.7 ps (setup SS / hold FF) | R11, `pair_flat_timing` |
-| Bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% / 98.8%; 29 of 30, 20 of 20 | R11 sign-off |
+| Compute clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +39.9 ps (func), +368.5 ps (shift) | R14 sign-off |
+| Hold at FF | slack >= 0 | +4.8 ps, both modes | R14 sign-off |
+| Insertion delay at SS | at most 350 ps | 273.2 ps mean, 326.0 ps latest (`check_insertion`) | R14 |
+| Clock slew at TT | at most 60 ps | 36.6 ps | R14 sign-off |
+| Port-register skew | 50 ps (`clk`), 200 ps (`clk_reg`) | 10.6 ps (`clk`), 32.9 ps (`clk_reg`) | R14 sign-off |
+| SLVT share | at most 32% of cells | 0.30% (`check_slvt`) | R14 |
+| Cells | about 50,000 placed | 48,405 synthesized, 54,505 placed | R14 sign-off |
+| Outline (goal) | 19,745 um2 at most, 2:1 at 52% starting utilization | 198.72 x 99.36 um, 19,744.8 um2, 50.99% at the floorplan | R14 sign-off |
+| Spare cells | at least 1.5% of the cell area, every site within 20 um, clear of the keep-outs | 58 clusters, 2.26% of the cell area, every row within 20 um (`check_spares`) | R14 |
+| Bin throughput | 8 bins a cycle | 8.0 | R14 sign-off, bench `test=workload` |
+| Chain hop south / north | at most 3 cycles | 3 / 3 | R14 sign-off, bench `test=workload` |
+| Static IR drop, slice | 1.0% | VDD 0.71%, VSS 0.63% | R14 sign-off |
+| Static IR drop, test top | 1.0% | VDD 0.37%, VSS 0.53%, estimate | R14 pair sign-off |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | R14 sign-off |
+| Seam DRC of the test top | clean | sign-off passed on the 21 of 44 seam windows that its six draws took (run R10); own strip check not finished at this commit | R14, `seam_drc` |
+| Power | estimate | 75.0 mW a slice, 149.5 mW the pair | R14 sign-off |
+| Liberty against the extracted macro | within 10 ps | within 0.71 ps (SS), 0.68 ps (TT), 0.69 ps (FF), late and early models | R14, `check_views` |
+| Hand-off SDC against the project's | within 1 ps a port group | 114 port-group slacks within 0.01 ps, both modes at SS, TT and FF | R14, `check_handoff_sdc` |
+| Pair flat timing, seam | met | setup +466.4 / +554.3 ps at SS, hold +90.8 / +65.7 ps at FF (south / north) | R14, `pair_flat_timing` |
+| Pair flat timing, whole top | met in every mode | func +9.9 / +4.8 ps, shift +350.9 / +4.8 ps (setup SS / hold FF) | R14, `pair_flat_timing` |
+| Bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% / 98.8%; 29 of 30, 20 of 20 | R14 sign-off |
 
 ## Status
 
-The own checks of run R11 are listed below, each seen to fail on a planted
-fault (`make own-check-faults`).
+The own checks of run R14 are listed below. Each one's planted fault is a
+`[[fault]]` of the sign-off configuration of its level, so sign-off's
+`faults` check plants it in a copy of the project and sees the check fail
+(the quick ones in every run, those that take minutes with `--release`).
 
-| Check | Command | Result on run R11 |
+| Check | Command | Result on run R14 |
 |---|---|---|
 | Four-state reset simulation | `make xprop` | pass, no control output unknown after reset |
-| Scan shift through every chain | `make scan-shift` | pass, 8 of 8 chains |
+| Scan shift through every chain | `make scan-shift` | pass, 8 of 8 chains, 116 spare flops off them |
 | Floorplan and scan targets | `make check-floorplan` | 0 of 54 items failed |
+| Spare cells | `make check-spares` | pass, 58 clusters, 2.26% of the cell area |
 | Liberty views against the block | `make check-views` | pass at SS, TT and FF |
-| SLVT share | `make check-slvt` | 0.28% |
-| Insertion delay at SS | `make check-insertion` | 335.5 ps |
+| Hand-off SDC against the project's | `make check-handoff-sdc` | pass, 114 port-group slacks within 1 ps |
+| SLVT share | `make check-slvt` | 0.30% |
+| Insertion delay at SS | `make check-insertion` | 326.0 ps |
 | Flat timing of the test top | `make pair-flat-timing` | pass in both modes |
-| Seam DRC of the test top | `make seam-drc` | pass |
+| Seam DRC of the test top | `make seam-drc` | not finished at this commit |
 | Delay-buffer reads at the macro pins | `make dbuf-reads` | pass, 3 of 3 runs |
 
 Weaknesses that stay open:
@@ -101,9 +120,22 @@ Weaknesses that stay open:
 - The test top's sign-off reads one Liberty model a corner: the late models
   at slow and typical and the early model at fast. Its hold at slow and its
   setup at fast are therefore optimistic by up to the early-late spread of
-  the slice's outputs (31 ps at SS), which the flat timing covers.
+  the slice's outputs (32 ps at SS), which the flat timing covers.
+- In `shift` mode, `make worst-paths` and `make check-handoff-sdc` time the
+  slice under the mode's case analysis, where OpenSTA passes no clock edge
+  through an `ICGx1` whose SE is held at 1, so the registers behind clock
+  gates are left untimed. Sign-off times them, and the `shift` figures above
+  are sign-off's. The test top's flat timing frees `scan_en` in `shift` and
+  times them.
+- No metal-only change has yet been made with the spare cells, so their
+  coverage of a 30-gate change rests on the grid's density.
+- The planted fault of `check-insertion` is caught on a message that the
+  check also prints when it cannot run at all.
 - Power and every path through the SRAMs rest on the kit's typical-only
   SRAM views and are estimates.
+- `NUM_THREADS` is a stamped setting, and `make -n` writes the stamps, so a
+  dry run at another thread count makes the next real run rebuild every
+  stage.
 
 RTL freeze is declared at commit d2b1f59, the last RTL change (the register
 port's read data clears on a register reset). An RTL change after it needs a
@@ -120,12 +152,13 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants and coverage, the flow through scan stitching after global placement, `signoff run --early` on that database, the test top's bench, mutants and coverage and its early run on a netlist with the slice as a black box, and the floorplan check |
+| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants and coverage, the flow through scan stitching and the spare cells after global placement, `signoff run --early` on that database, the test top's bench, mutants and coverage and its early run on a netlist with the slice as a black box, and the floorplan check |
 | `make detail` | synthesis to detailed placement (`build/cdeq_slice/7_detail.odb`) |
 | `make gds views` | clock tree, routing, the post-route hold ECO, fill, `final.odb`, `final.gds` and the hand-off views |
-| `make handoff` | the hand-off folder `build/cdeq_slice/handoff`: GDS, LEF, Liberty at SS, TT and FF (late, and early for hold), netlist, SPEF, the SDC of each mode, and a `MANIFEST` with the commit, the run name (`RUN`) and a SHA-256 checksum of each file |
+| `make handoff` | the hand-off folder `build/cdeq_slice/handoff`: GDS, LEF, Liberty at SS, TT and FF (late, and early for hold), netlist, SPEF, a self-contained SDC for each mode and corner, and a `MANIFEST` with the commit, the run name (`RUN`), the release (`RELEASE`) and a SHA-256 checksum of each file |
 | `make pair-gds` | the test top, built from the slice's hand-off folder (`PAIR_SLICE`), to `build/cdeq_pair/final.gds` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each, and the project's own checks |
+| `make own-checks`, `make worst-paths` | the slice's own checks on a finished build, and the worst setup and hold paths of each mode |
 
 Stages run with `NUM_THREADS=8`, and results repeat exactly only at a fixed
 thread count. A stage reruns only when the content of its inputs or one of its
