@@ -89,8 +89,8 @@ record "DRC along the seam of the test top"). ``make seam-drc`` covers the
 whole seam. It runs the same deck on a strip one window high on each side of
 the seam and on the strip's two halves, and fails on any marker of the strip
 that neither half repeats, which only the abutment can cause. On the test
-top of run R11 it passed, every marker of the seam band being repeated in a
-half strip (run record "Release 1.0, run R11").
+top of run R14 it passed, every marker of the seam band being repeated in a
+half strip (run record "Release 1.1, run R14").
 
 3 Routing over the slice
 ========================

@@ -159,6 +159,15 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 54,505
      - 6,820.0
+   * - R14, release 1.1
+     - GDS, views, hand-off, sign-off
+     - +39.9
+     - 0
+     - +4.8
+     - 0
+     - clean
+     - 54,505
+     - 6,820.0
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -192,3 +201,8 @@ R13 is R12's detailed route with an ECO that also repairs slew and repairs
 hold with a 20 ps margin. Its sign-off passed every check but the record,
 whose cell area had moved by 3.5%. Their record is "Spare cells, runs R12 and
 R13".
+
+R14 is release 1.1: ``make signoff RELEASE=1.1`` from a clean checkout with
+an empty build folder, on 8 threads. It rebuilt the slice identical to R13
+and built the test top from its hand-off folder. Its record is "Release 1.1,
+run R14".

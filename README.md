@@ -23,11 +23,24 @@ NUM_THREADS=8 RELEASE=1.1` from a clean checkout with an empty `build/`,
 started at commit bf09813. The commits between change no input of a layout
 stage (run record "Release 1.1, run R14").
 
-- The slice's full sign-off run ended `SIGNOFF PASS` with 30 checks passed,
-  lock, faults and record among them. Its `--release` run and the test
-  top's were not finished at this commit.
-- The test top's tool rows were tried again with signoff 1.6d and fail as
-  before. The flat timing of the pair stands in for them and passes.
+- The slice is **signed off**. Its full sign-off and its `--release` run
+  both ended `SIGNOFF PASS` with 30 checks passed, lock, record and faults
+  among them. The release run planted all eleven faults of the slice's own
+  checks, and each check caught its fault.
+- The test top is **not signed off**. Its full run ended `SIGNOFF OPEN`
+  with 27 checks passed. Its `--release` run was not finished at this commit. The open items are the eight slack
+  items and three parasitics items of `signoff/pending`, whose reasons
+  start with 'tool:'. They were tried again with signoff 1.6d and fail as
+  before: sign-off counts the port budgets of a top whose registers all sit
+  in hardened blocks from the ideal edge, and reads the 81 seam nets, joined
+  by abutment without a wire, as unextracted. The flat timing of the pair
+  (`make pair-flat-timing`) stands in for them and passes in both modes.
+- Every own check passes on R14. `make signoff` ended with exit 1 on the
+  test top's first full run alone, whose record had kept release 1.0's
+  figure for the tool rows' hold slack. The record was renewed and the run
+  repeated (run record "Release 1.1, run R14").
+- The hand-off folder holds the files that the test top was built from,
+  with a manifest naming commit 1b6302a and release 1.1.
 
 Release 1.1 adds to release 1.0:
 
@@ -78,7 +91,7 @@ typical-only SRAM views are estimates.
 | Static IR drop, slice | 1.0% | VDD 0.71%, VSS 0.63% | R14 sign-off |
 | Static IR drop, test top | 1.0% | VDD 0.37%, VSS 0.53%, estimate | R14 pair sign-off |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | R14 sign-off |
-| Seam DRC of the test top | clean | sign-off passed on the 21 of 44 seam windows that its six draws took (run R10); own strip check not finished at this commit | R14, `seam_drc` |
+| Seam DRC of the test top | clean | no marker from the abutment over the whole seam (own strip check); sign-off passed on the 21 of 44 seam windows that its six draws took on run R10 | R14, `seam_drc` |
 | Power | estimate | 75.0 mW a slice, 149.5 mW the pair | R14 sign-off |
 | Liberty against the extracted macro | within 10 ps | within 0.71 ps (SS), 0.68 ps (TT), 0.69 ps (FF), late and early models | R14, `check_views` |
 | Hand-off SDC against the project's | within 1 ps a port group | 114 port-group slacks within 0.01 ps, both modes at SS, TT and FF | R14, `check_handoff_sdc` |
@@ -104,7 +117,7 @@ The own checks of run R14 are listed below. Each one's planted fault is a
 | SLVT share | `make check-slvt` | 0.30% |
 | Insertion delay at SS | `make check-insertion` | 326.0 ps |
 | Flat timing of the test top | `make pair-flat-timing` | pass in both modes |
-| Seam DRC of the test top | `make seam-drc` | not finished at this commit |
+| Seam DRC of the test top | `make seam-drc` | pass |
 | Delay-buffer reads at the macro pins | `make dbuf-reads` | pass, 3 of 3 runs |
 
 Weaknesses that stay open:
