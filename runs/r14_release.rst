@@ -71,13 +71,12 @@ Slice, full                    ``SIGNOFF PASS cdeq_slice: 30 passed; not applica
                                antenna, rebuilt, levels``
 Slice, ``--release``           ``SIGNOFF PASS cdeq_slice: 30 passed; not applicable: frozen,
                                antenna, rebuilt, levels`` (second run, at 3d75750)
-Test top, full, in             ``SIGNOFF FAIL cdeq_pair (not signed off): 26 passed; failed:
-``make signoff``               record; open: parasitics, slack; not applicable: frozen,
+Test top, first full run       ``SIGNOFF FAIL cdeq_pair (not signed off): 26 passed; failed:
+                               record; open: parasitics, slack; not applicable: frozen,
                                antenna, rebuilt, goals, faults``
-Test top, full, after the      ``SIGNOFF OPEN cdeq_pair (not signed off): 27 passed; open:
+Test top, second full run      ``SIGNOFF OPEN cdeq_pair (not signed off): 27 passed; open:
                                parasitics, slack; not applicable: frozen,
                                antenna, rebuilt, goals, faults``
-record
 Test top, ``--release``        not finished at this commit
 =============================  ==============================================================
 
