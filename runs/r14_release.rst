@@ -77,7 +77,9 @@ Test top, first full run       ``SIGNOFF FAIL cdeq_pair (not signed off): 26 pas
 Test top, second full run      ``SIGNOFF OPEN cdeq_pair (not signed off): 27 passed; open:
                                parasitics, slack; not applicable: frozen,
                                antenna, rebuilt, goals, faults``
-Test top, ``--release``        not finished at this commit
+Test top, ``--release``        ``SIGNOFF FAIL cdeq_pair (not signed off): 28 passed; failed:
+                               parasitics, slack; not applicable: frozen, antenna,
+                               rebuilt, goals``
 =============================  ==============================================================
 
 The test top's full run inside ``make signoff`` failed its record on one
@@ -257,7 +259,8 @@ spare_input_floated         one input of ``spare_01_nand2_0`` opened        ``sp
 handoff_sdc_budget          FFT input budget of ``func`` at SS +10 ps       ``func SS: fft input setup off by``
 ==========================  ==============================================  ==============================================
 
-The test top's two faults, the seam delay for its flat timing and the M3
-line ends for the seam strip DRC, are planted by its release run, which was
-not finished at this commit.
+The test top's release run caught both of its faults (``PASS  faults  2 of
+2 items passed``): 1.5 ns on the southbound seam nets failed the flat timing
+(``seam north to south setup slack``), and two M3 line ends 10 nm apart
+across the seam failed the strip DRC (``rules fail at the seam: M3.S.1``).
 

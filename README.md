@@ -28,7 +28,9 @@ stage (run record "Release 1.1, run R14").
   among them. The release run planted all eleven faults of the slice's own
   checks, and each check caught its fault.
 - The test top is **not signed off**. Its full run ended `SIGNOFF OPEN`
-  with 27 checks passed. Its `--release` run was not finished at this commit. The open items are the eight slack
+  with 27 checks passed, and its `--release` run, which takes no pending
+  list, ended `SIGNOFF FAIL` with 28 passed, its two planted faults caught,
+  and failed on parasitics and slack only. The open items are the eight slack
   items and three parasitics items of `signoff/pending`, whose reasons
   start with 'tool:'. They were tried again with signoff 1.6d and fail as
   before: sign-off counts the port budgets of a top whose registers all sit
