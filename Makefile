@@ -161,6 +161,8 @@ include flow/backend.mk
 # Test top and own checks
 include flow/pair/pair.mk
 include flow/checks.mk
+# Release 1.2: the SATURATION register as a metal-only ECO on release 1.1
+include eco/eco.mk
 
 # Own checks that sign-off does not make
 .PHONY: xprop scan-shift dbuf-reads own-checks own-check-faults signoff
