@@ -14,7 +14,11 @@ reviewers who had no part in it, and a second review of the plan later added
 six cases. Each case was worked through the plan step by step. Every finding below
 is fixed in the Equalizer slice specification (sections given as "spec") or
 the Equalizer slice interface ("interface"). A row is closed when the run
-that covers it passes.
+that covers it passes. The release 1.2 change, the ``SATURATION`` register
+added to release 1.1 as a metal-only ECO, was reviewed the same way against
+the requirements and the change's plan (its RTL change, its specification
+text and its spare cell netlist). Its rows are T1 to T8, and the fix of T1 is
+not yet in the interface.
 
 2 Findings
 ==========
@@ -197,3 +201,100 @@ The findings, their fixes and their coverage are listed below.
        previous, adds zero and opens a new window (spec 5.4).
      - ``test=stale``, wave gaps of 63 to 1,000 cycles and the first wave
        after a reset. Passes.
+   * - T1
+     - A write of 1 to ``SATURATION`` was performed and cleared ``sum``. A
+       register reset started before ``reg_ack`` rose, and the requester held
+       ``reg_req`` as interface 9.4 allows. A sum clamped 6 cycles later and
+       set ``sum`` again. After the reset the held request was taken as a new
+       one and the clear was performed a second time, so the next read
+       returned 0 and the clamp was never seen, although interface 8.11 says
+       that no clamp is lost to a clear.
+     - low
+     - Interface 8.11 and 9.4 give the outcome. A clear performed again from
+       a held request clears every bit written as 1, including bits set since
+       its first performance. A requester drops a pending ``SATURATION``
+       write when the register reset starts, and writes it again only after
+       it has read the register.
+     - bench: saturation, reset_reg_clear, the failing case once with
+       ``reg_req`` held (bit lost as stated) and once with it dropped (bit
+       kept), and a register reset alone with every bit set (bits kept).
+   * - T2
+     - A write of 101 to ``SATURATION`` is performed in cycle ``c``, and the
+       sum and the target clamp in cycle ``c``.
+     - checked
+     - None, the case is handled because a set has priority over a clear
+       (interface 8.11). The register reads 011 from cycle ``c + 1``. In the
+       spare cells the low ``sum_set_n`` input forces the flag's AOI22 to 1,
+       whatever the clear.
+     - bench: saturation, set_clear_same_cycle, and equivalence of the ECO
+       netlist with the patched RTL's synthesis.
+   * - T3
+     - A read of address 13 with only ``sum`` set, on the ECO netlist. The
+       hold registers have only a QN output, so the address arrives as 0010,
+       and the flags are ORed into ``read_data`` bits 0 to 2 after the
+       release 1.1 multiplexer.
+     - checked
+     - None, the case is handled because the decode inverts every QN once.
+       It gives ``read_13`` = 1 only for a read of address 13 outside the
+       compute reset, and the AO22 then passes the flag, which is the
+       inverted QN of its flop. For any other address, and during the reset,
+       ``read_13`` is 0 and the old data input passes unchanged. At address
+       13 that input is 0.
+     - equivalence of the ECO netlist with the patched RTL's synthesis, and
+       bench: saturation, read_mux, every address read with all three flags
+       set.
+   * - T4
+     - A ``SATURATION`` clear is performed in mid-traffic with all flags set,
+       then ``rst_n`` falls before ``reg_ack`` rises. The held request is
+       performed again about two cycles after the compute reset ends, and a
+       read of address 13 is raised in the first cycle after it.
+     - checked
+     - None, the case is handled because the reset clears every flag and no
+       clamp can occur before the next access. ``DELAY`` is 0, so every
+       window is held at zero and the passing sum gains nothing.
+       ``CONTROL.enable`` is 0, so no token is applied, and ``ROLE.end`` is
+       0, so no update starts. The read returns 0, and during the reset the
+       new read path is blocked by the compute reset like the old one.
+     - bench: saturation, reset_compute.
+   * - T5
+     - ``ROLE`` is written to 0 in the end in the cycle of its 64th block
+       start, with gain 0, the integrator at 2^39 - 1 and the residual at 0.
+     - checked
+     - None, the case is handled as interface 8.11 and spec 6.4 state.
+       ``ROLE.end`` is still 1 in that cycle, so the update starts and
+       completes. On the third edge after the block start the residual is
+       registered as 2^31 - 1 and ``SATURATION.residual`` is set, with
+       ``ROLE.end`` already 0.
+     - bench: saturation, role_end_update.
+   * - T6
+     - A slice that is not the head takes a sum of 2^31 - 256 and adds a
+       contribution of 255, then one of 256.
+     - checked
+     - None, the case is handled because only the 33-bit result is tested.
+       The first sum is 2^31 - 1 and sets nothing, and the second is 2^31,
+       clamped to 2^31 - 1, and sets ``sum``. The target and residual adds
+       follow the same rule at both bounds (interface 6).
+     - bench: saturation, bounds, each of the three adds at both bounds and
+       one beyond.
+   * - T7
+     - ``hold_wdata`` changes at a ``clk_reg`` capture while the flag flops
+       sample in ``clk``.
+     - checked
+     - None, the case is handled because without a write to address 13 the
+       OAI22 of each flag has its write input at 1. That holds its leg at 1
+       whatever ``hold_wdata`` does, so no glitch reaches the flop. A write is
+       performed at least two ``clk`` edges after the capture, which the
+       1 ns max delay between the clocks covers. The new paths fall under the
+       existing qualified crossing of the hold registers.
+     - the clock-domain crossing check and the ECO timing run in the
+       functional mode.
+   * - T8
+     - The three flag flops join scan chains 4, 5 and 6, each ahead of a
+       flop on its own clock leaf, so these chains grow from 667 to 668 flops
+       and their scan output is no longer inverted.
+     - checked
+     - None, the case is handled because each new flop takes the SE net of
+       the flop it precedes, and the ECO writes its own chain list with the
+       new lengths.
+     - scan shift simulation through every chain of the ECO database with
+       that list, and hold in the shift mode of the ECO timing run.

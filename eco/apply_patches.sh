@@ -23,18 +23,19 @@ for patch in "$root"/eco/patches/*.patch; do
   }
 done
 
-# Design file of the patched copy, its paths counted from the project's root
+# Design files of the patched copy, their paths counted from the project's root
 python3 - "$out" "$out.new/designs" <<'PYTHON'
 import json, sys
 prefix, folder = sys.argv[1].rstrip("/") + "/", sys.argv[2]
-design = json.load(open(folder + "/cdeq_slice.json"))
-design["files"] = [prefix + name for name in design["files"]]
-design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
-design["spec"] = prefix + design["spec"]
-design["model"] = prefix + design["model"]
-with open(folder + "/cdeq_slice_eco.json", "w") as handle:
-    json.dump(design, handle, indent=2)
-    handle.write("\n")
+for name in ("cdeq_slice", "cdeq_pair"):
+    design = json.load(open(f"{folder}/{name}.json"))
+    design["files"] = [prefix + file for file in design["files"]]
+    design["bench"]["files"] = [prefix + file for file in design["bench"]["files"]]
+    design["spec"] = prefix + design["spec"]
+    design["model"] = prefix + design["model"]
+    with open(f"{folder}/{name}_eco.json", "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
 PYTHON
 
 rm -rf "$out"

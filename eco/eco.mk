@@ -38,7 +38,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/designs/cdeq_slice_eco.json $(ECO_STAMPS)/eco_s
 	RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)" \
 	yosys -c $(SYNTH_SCRIPT) -l $(ECO_DIR)/1_synth.log
 $(eval $(call stage_stamp,$(ECO_STAMPS)/eco_synth,$(ECO_DIR)/1_synth.v,\
-	$(SYNTH_SCRIPT) $(ECO_SRC)/designs/cdeq_slice_eco.json,DESIGN FLOW_HOME))
+	$(SYNTH_SCRIPT) $(ECO_SRC)/designs/cdeq_slice_eco.json $(wildcard $(ECO_SRC)/rtl/*.sv),DESIGN FLOW_HOME))
 
 # Spare cell connections on release 1.1's routed and filled database
 $(ECO_DIR)/12_patch.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(ECO_STAMPS)/eco_patch
@@ -48,13 +48,17 @@ $(ECO_DIR)/12_patch.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(E
 $(eval $(call stage_stamp,$(ECO_STAMPS)/eco_patch,$(ECO_DIR)/12_patch.odb,\
 	eco/eco_patch.tcl eco/saturation.eco,NUM_THREADS))
 
-# The changed nets routed with every other wire held
+# The changed nets routed with every other wire held. Capped at M4, they
+# leave the masks of M5 and above as they are.
+ECO_ROUTE_TOP_LAYER ?= M4
+
 $(ECO_DIR)/13_route.odb: $(ECO_DIR)/12_patch.odb $(ECO_STAMPS)/eco_route
 	DESIGN=$(DESIGN) BUILD_DIR=$(ECO_DIR) ECO_ROUTE_IN=$(ECO_DIR)/12_patch.odb \
+	ECO_ROUTE_TOP_LAYER=$(ECO_ROUTE_TOP_LAYER) \
 	ECO_ROUTE_NETS=$(ECO_DIR)/12_patch_nets.txt ECO_ROUTE_OUT=$(ECO_DIR)/13_route.odb \
 	$(ECO_OPENROAD) -log $(ECO_DIR)/13_route.log eco/route_held.tcl
 $(eval $(call stage_stamp,$(ECO_STAMPS)/eco_route,$(ECO_DIR)/13_route.odb,\
-	flow/common.tcl eco/route_held.tcl eco/wire_shapes.tcl,NUM_THREADS))
+	flow/common.tcl eco/route_held.tcl eco/wire_shapes.tcl,NUM_THREADS ECO_ROUTE_TOP_LAYER))
 
 # The release's final, GDS, view and hand-off stages run on the ECO's
 # database. The routed database takes the fill stage's name there, and that
@@ -88,8 +92,9 @@ eco-prove:
 eco-timing:
 	eco/timing.sh --db $(ECO_DIR)/final.odb --spef $(ECO_DIR)/final.spef --out $(ECO_DIR)/checks/timing
 
-# Own checks on the ECO's database
+# Own checks on the ECO's database, the simulations on the patched sources
 eco-checks:
+	DESIGN_JSON=$(ECO_SRC)/designs/cdeq_slice_eco.json SIGNOFF_TOML=signoff/cdeq_slice_eco.toml \
 	$(MAKE) -k own-checks BUILD_DIR=$(ECO_DIR) CHECK_DB=$(ECO_DIR)/final.odb \
 		HANDOFF_DIR=$(ECO_HANDOFF) SCAN_DB=$(ECO_DIR)/final.odb
 

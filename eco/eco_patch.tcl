@@ -166,9 +166,15 @@ proc reconnect {iterm net} {
       $old setDoNotTouch 0
       lappend held_nets $old
     }
+  }
+  set inst [$iterm getInst]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+  $inst setDoNotTouch $keep
   touch $net
 }
 
@@ -177,9 +183,6 @@ set mapping {}
 foreach cell $cells {
   lassign $cell inst_name pins
   set inst [find_inst $inst_name]
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
   foreach {pin source} $pins {
     reconnect [$inst findITerm $pin] [resolve $source]
   }

@@ -13,7 +13,7 @@ chain_sum_clamp         clamp_negative     _24839_
 chain_sum_clamp         wave_positive_run  ~_24667_
 
 # Regeneration target clamp and token apply
-chain_target_clamp      apply              _20291_
+chain_target_clamp      apply              net1078
 chain_target_clamp      clamp_positive     ~_14410_
 chain_target_clamp      clamp_negative     _14308_
 
@@ -26,4 +26,5 @@ residual_clamp          lower_agree        _23409_
 regport_access          write              _19505_
 regport_access          read               _19202_
 regport_access          rst                ~_19181_
-regport_access          rst                _19183_
+regport_access          rst                net1114
+regport_access          rst                net1117

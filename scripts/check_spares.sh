@@ -46,6 +46,9 @@ cd "$root"
 [ -n "$out_dir" ] || out_dir=$build_dir/checks
 placed=$build_dir/5_spares.odb
 database=$build_dir/final.odb
+# An ECO's build lists the spares that it used
+used=""
+[ -f "$build_dir/12_patch_map.txt" ] && used=$build_dir/12_patch_map.txt
 
 # Tools and inputs
 for tool in openroad timeout; do
@@ -59,7 +62,7 @@ list=$out_dir/spares_placed.txt
 
 # run MODE DATABASE LOG
 run() {
-  SPARES_MODE=$1 SPARES_DB=$2 SPARES_PLACEMENT=$list timeout $time_limit \
+  SPARES_MODE=$1 SPARES_DB=$2 SPARES_PLACEMENT=$list SPARES_USED=$used timeout $time_limit \
     openroad -exit -no_init -threads "$threads" scripts/check_spares.tcl > "$3" 2>&1
   local status=$?
   [ $status -eq 124 ] && fail "openroad timed out after $time_limit s, see $3"

@@ -50,6 +50,23 @@ if {$mode eq "list"} {
   finish 1 "[llength [spare_insts]] spare cells listed from $database"
 }
 
+# Spares that an ECO used: their cells in the table's second column
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {[catch {open $::env(SPARES_USED)} handle]} {
+    finish 0 "cannot read $::env(SPARES_USED)"
+  }
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\S+\s+(spare_\d+_\S+)\s} $line -> name]} {
+      dict set used $name 1
+    }
+  }
+  close $handle
+  if {![dict size $used]} {
+    finish 0 "no used spare listed in $::env(SPARES_USED)"
+  }
+}
+
 set misses {}
 proc miss {text} {
   lappend ::misses $text
@@ -305,9 +322,28 @@ proc on_clock_tree {net} {
 
 set tied_inputs 0
 set clocked 0
+set used_found 0
 foreach inst [spare_insts] {
   set name [$inst getName]
   set function [function_of [[$inst getMaster] getName]]
+
+  # A used spare has every input driven, and its flop stays on the clk tree
+  if {[dict exists $used $name]} {
+    incr used_found
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]} {
+        miss "used spare $name/[$mterm getName] is not driven"
+      } elseif {$function eq "FLOP" && [$mterm getName] eq "CLK" && ![on_clock_tree $net]} {
+        miss "used spare $name/CLK is not on the clk tree ([$net getName])"
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -352,6 +388,10 @@ foreach inst [spare_insts] {
   }
 }
 puts "tied inputs $tied_inputs, spare flops clocked from clk $clocked"
+if {$used_found != [dict size $used]} {
+  miss "[dict size $used] used spares listed, $used_found found"
+}
+puts "used spares $used_found, counted apart"
 
 # ----------------------------------------------------------------------------
 # Grid distance

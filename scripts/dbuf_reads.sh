@@ -49,8 +49,8 @@ for tool in verilator make python3 timeout sed cmp; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
-design_json=designs/cdeq_slice.json
-signoff_toml=signoff/cdeq_slice.toml
+design_json=${DESIGN_JSON:-designs/cdeq_slice.json}
+signoff_toml=${SIGNOFF_TOML:-signoff/cdeq_slice.toml}
 checker=tb/dbuf_read_check.sv
 cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 for file in $design_json $signoff_toml $checker $cell_models rtl/cdeq_delay_buffer.sv \

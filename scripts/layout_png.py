@@ -2,7 +2,9 @@
 # ============================================================================
 # layout_png.py : small layout picture of a placed database
 # ============================================================================
-"""Usage: layout_png.py DATABASE.odb PICTURE.png [WIDTH_PIXELS]"""
+"""Usage: layout_png.py DATABASE.odb PICTURE.png [WIDTH_PIXELS [USED_SPARES]]
+
+USED_SPARES is an ECO's map, whose second column names the spare cells that it used."""
 
 import os
 import subprocess
@@ -33,6 +35,7 @@ LAYERS = [
     ("M8", (80, 0), 0xc060ff, 5),
     ("M9", (90, 0), 0xffa040, 5),
     ("spare clusters", (237, 0), 0xff0000, 0),
+    ("spares used by an ECO", (238, 0), 0x00d0ff, 0),
 ]
 
 # Spare cells are drawn grown by this much, so that a cluster shows at the
@@ -47,7 +50,7 @@ def write_def(database, def_path, spares_path):
               "foreach inst [[ord::get_db_block] getInsts] {\n"
               "  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {\n"
               "    set box [$inst getBBox]\n"
-              "    puts $out [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]"
+              "    puts $out [list [$inst getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]"
               " [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]\n"
               "  }\n}\nclose $out\nexit\n")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
@@ -91,6 +94,11 @@ def main():
         sys.exit(__doc__)
     database, picture = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+    used = set()
+    if len(sys.argv) > 4:
+        with open(sys.argv[4]) as handle:
+            used = {words[1] for words in (line.split() for line in handle)
+                    if len(words) > 1 and words[1].startswith("spare_")}
     if not os.path.exists(database):
         sys.exit(f"layout_png: cannot read {database}")
 
@@ -100,13 +108,15 @@ def main():
         write_def(database, def_path, spares_path)
         layout = read_layout(def_path)
         with open(spares_path) as handle:
-            spares = [[float(value) for value in line.split()] for line in handle if line.strip()]
+            spares = [line.split() for line in handle if line.strip()]
 
     spare_layer = layout.layer(237, 0)
+    used_layer = layout.layer(238, 0)
     top = layout.top_cell()
-    for x1, y1, x2, y2 in spares:
+    for name, *corners in spares:
+        x1, y1, x2, y2 = (float(value) for value in corners)
         box = db.DBox(x1, y1, x2, y2).enlarged(SPARE_GROWTH_UM, SPARE_GROWTH_UM)
-        top.shapes(spare_layer).insert(box)
+        top.shapes(used_layer if name in used else spare_layer).insert(box)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -128,7 +138,7 @@ def main():
     height = max(1, int(width * bbox.height() / max(1, bbox.width())))
     view.save_image(picture, width, height)
     print(f"layout_png: {picture} {width} x {height}, {os.path.getsize(picture)} bytes, "
-          f"{len(spares)} spare cells marked")
+          f"{len(spares)} spare cells marked, {len(used)} of them used")
 
 
 if __name__ == "__main__":

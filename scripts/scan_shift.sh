@@ -147,8 +147,10 @@ grep -q '^\[ERROR' "$work/openroad.log" && fail "openroad reported an error, see
 # has the same function, so the netlist is mapped onto the RVT names.
 sed -E 's/^( *[A-Za-z0-9]+)_ASAP7_75t_(L|SL) /\1_ASAP7_75t_R /' "$work/netlist.v" > "$work/netlist_rvt.v"
 
-# Spare flops stay off the chains (specification, section 11.7)
-spares=$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_R spare_[0-9]+_flop_[0-9]+ ' "$work/netlist_rvt.v")
+# Spare flops stay off the chains (specification, section 11.7) until an
+# ECO uses them, and the chain list then holds them
+spares=$(grep -oE '^ *SDFHx[0-9]+_ASAP7_75t_R spare_[0-9]+_flop_[0-9]+ ' "$work/netlist_rvt.v" \
+  | awk '{ print $2 }' | grep -cvxF -f <(awk 'NF == 3 { print $3 }' "$chains"))
 flops=$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_R ' "$work/netlist_rvt.v")
 flops=$((flops - spares))
 [ "$flops" -eq "$listed" ] || fail "netlist holds $flops scan flops besides $spares spares, $chains lists $listed"

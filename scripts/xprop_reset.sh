@@ -46,7 +46,7 @@ iverilog_major=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)
 [ "${iverilog_major:-0}" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found '$(iverilog -V 2>&1 | head -1)'"
 
 cd "$root"
-design_json=designs/cdeq_slice.json
+design_json=${DESIGN_JSON:-designs/cdeq_slice.json}
 bench=tb/xprop/cdeq_xprop_tb.sv
 cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 for file in $design_json $bench $cell_models models/fakeram7_64x256.sv models/fakeregfile_128x64.sv; do

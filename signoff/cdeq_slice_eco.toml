@@ -87,7 +87,7 @@ load_ff = 5
 [frozen]
 start = "$base/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M8", "M9"]
+layers = ["V0", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9", "Pad"]
 reason = "metal-only ECO on release 1.1: spare cells are reconnected and only the nets that the change touches are routed again"
 
 # The change's own targets
@@ -109,9 +109,11 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 75
 
-# Own check faults
+# Own check faults, as in the slice's configuration
+# The simulations read the patched sources and the layout checks the ECO's
+# database, but the scan faults go into release 1.1's stitched database.
 # Each is planted in a copy of the project and its build. Every command runs
 # on one thread, so that -j N keeps to N threads. Faults in built files are
 # planted only at a release, because they need a routed build and most take
@@ -126,43 +128,43 @@ max = 71
 # reg_rdata left without its compute reset in the RTL
 [[fault]]
 name    = "xprop_reg_rdata_reset"
-build   = "tests/faults/apply_sed.sh tests/faults/xprop_reg_rdata_reset.sed rtl/cdeq_regport.sv"
-command = "make xprop"
+build   = "tests/faults/apply_sed.sh tests/faults/xprop_reg_rdata_reset.sed $build/src/rtl/cdeq_regport.sv"
+command = "DESIGN_JSON=$build/src/designs/cdeq_slice_eco.json make xprop"
 says    = "xprop: FAIL reg_rdata"
 
 # Read select of delay-buffer bank 3 stuck at 1 in the RTL
 [[fault]]
 name    = "dbuf_bank3_read_select"
-build   = "tests/faults/apply_sed.sh tests/faults/dbuf_bank3_read_select.sed rtl/cdeq_delay_buffer.sv"
-command = "scripts/dbuf_reads.sh --threads 1"
+build   = "tests/faults/apply_sed.sh tests/faults/dbuf_bank3_read_select.sed $build/src/rtl/cdeq_delay_buffer.sv"
+command = "DESIGN_JSON=$build/src/designs/cdeq_slice_eco.json SIGNOFF_TOML=signoff/cdeq_slice_eco.toml scripts/dbuf_reads.sh --threads 1"
 says    = "DBUF_CHECK violation"
 release = true
 
 # SI pins of scan chains 0 and 1 swapped in the stitched database
 [[fault]]
 name    = "scan_chain_swap"
-build   = "SCAN_FAULT=swap tests/faults/plant_odb.sh $build/5_stitch.odb tests/faults/scan_chain_fault.tcl"
-command = "scripts/scan_shift.sh $build/5_stitch.odb"
+build   = "SCAN_FAULT=swap tests/faults/plant_odb.sh $base/5_stitch.odb tests/faults/scan_chain_fault.tcl"
+command = "scripts/scan_shift.sh $base/5_stitch.odb"
 says    = "scan_shift: FAIL (6 of 8 chains pass)"
-needs   = ["$build/5_stitch.odb", "$build/scan_chains.txt"]
+needs   = ["$base/5_stitch.odb", "$base/scan_chains.txt"]
 release = true
 
 # Scan chain 4 cut at its 200th flop in the stitched database
 [[fault]]
 name    = "scan_chain_cut"
-build   = "SCAN_FAULT=cut tests/faults/plant_odb.sh $build/5_stitch.odb tests/faults/scan_chain_fault.tcl"
-command = "scripts/scan_shift.sh $build/5_stitch.odb"
+build   = "SCAN_FAULT=cut tests/faults/plant_odb.sh $base/5_stitch.odb tests/faults/scan_chain_fault.tcl"
+command = "scripts/scan_shift.sh $base/5_stitch.odb"
 says    = "scan_shift: chain 4 FAIL"
-needs   = ["$build/5_stitch.odb", "$build/scan_chains.txt"]
+needs   = ["$base/5_stitch.odb", "$base/scan_chains.txt"]
 release = true
 
 # West coefficient bank turned from MY to R0 in the database after the ECO
 [[fault]]
 name    = "floorplan_bank_orientation"
-build   = "tests/faults/plant_odb.sh $build/10_eco.odb tests/faults/bank_orientation.tcl"
-command = "BUILD_DIR=$build CHECK_DB=$build/10_eco.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
+build   = "tests/faults/plant_odb.sh $build/final.odb tests/faults/bank_orientation.tcl"
+command = "BUILD_DIR=$build CHECK_DB=$build/final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "FAIL  bank_orientation"
-needs   = ["$build/10_eco.odb"]
+needs   = ["$build/final.odb"]
 release = true
 
 # Setup arc of chain_n_sum[0] raised by 25 ps in the late SS view
