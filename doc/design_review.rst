@@ -17,8 +17,7 @@ the Equalizer slice interface ("interface"). A row is closed when the run
 that covers it passes. The release 1.2 change, the ``SATURATION`` register
 added to release 1.1 as a metal-only ECO, was reviewed the same way against
 the requirements and the change's plan (its RTL change, its specification
-text and its spare cell netlist). Its rows are T1 to T8, and the fix of T1 is
-not yet in the interface.
+text and its spare cell netlist). Its rows are T1 to T8.
 
 2 Findings
 ==========
@@ -210,7 +209,7 @@ The findings, their fixes and their coverage are listed below.
        returned 0 and the clamp was never seen, although interface 8.11 says
        that no clamp is lost to a clear.
      - low
-     - Interface 8.11 and 9.4 give the outcome. A clear performed again from
+     - Interface 8.11 gives the outcome. A clear performed again from
        a held request clears every bit written as 1, including bits set since
        its first performance. A requester drops a pending ``SATURATION``
        write when the register reset starts, and writes it again only after

@@ -92,10 +92,13 @@ eco-prove:
 eco-timing:
 	eco/timing.sh --db $(ECO_DIR)/final.odb --spef $(ECO_DIR)/final.spef --out $(ECO_DIR)/checks/timing
 
-# Own checks on the ECO's database, the simulations on the patched sources
+# Own checks on the ECO's database, the simulations on the patched sources.
+# The floorplan check reads release 1.1's database before fill, which
+# removes the placement blockages; the ECO keeps every cell in place.
 eco-checks:
 	DESIGN_JSON=$(ECO_SRC)/designs/cdeq_slice_eco.json SIGNOFF_TOML=signoff/cdeq_slice_eco.toml \
-	$(MAKE) -k own-checks BUILD_DIR=$(ECO_DIR) CHECK_DB=$(ECO_DIR)/final.odb \
+	$(MAKE) -k -o $(ECO_DIR)/11_fill.odb -o $(ECO_DIR)/final.odb own-checks BUILD_DIR=$(ECO_DIR) \
+		CHECK_DB=$(BUILD_DIR)/10_eco.odb \
 		HANDOFF_DIR=$(ECO_HANDOFF) SCAN_DB=$(ECO_DIR)/final.odb
 
 endif

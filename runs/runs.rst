@@ -168,6 +168,15 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 54,505
      - 6,820.0
+   * - R15, ECO on R14
+     - spare cell patch, held routing, GDS, views, hand-off, sign-off
+     - +18.7
+     - 0
+     - +4.8
+     - 0
+     - clean
+     - 54,505
+     - 6,820.0
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -206,3 +215,8 @@ R14 is release 1.1: ``make signoff RELEASE=1.1`` from a clean checkout with
 an empty build folder, on 8 threads. It rebuilt the slice identical to R13
 and built the test top from its hand-off folder. Its record is "Release 1.1,
 run R14".
+
+R15 adds the ``SATURATION`` register of release 1.2 to R14's routed and
+filled database with 31 spare cells and new metal, rerouting 75 nets with
+every other wire held. Its record is "SATURATION register by metal-only ECO,
+run R15".

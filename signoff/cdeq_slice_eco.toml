@@ -113,7 +113,10 @@ max = 75
 
 # Own check faults, as in the slice's configuration
 # The simulations read the patched sources and the layout checks the ECO's
-# database, but the scan faults go into release 1.1's stitched database.
+# database. The scan faults go into release 1.1's stitched database, and the
+# floorplan fault into its database before fill, which removes the
+# placement blockages that the check reads. The ECO keeps every cell and
+# fill in place, which frozen holds.
 # Each is planted in a copy of the project and its build. Every command runs
 # on one thread, so that -j N keeps to N threads. Faults in built files are
 # planted only at a release, because they need a routed build and most take
@@ -161,10 +164,10 @@ release = true
 # West coefficient bank turned from MY to R0 in the database after the ECO
 [[fault]]
 name    = "floorplan_bank_orientation"
-build   = "tests/faults/plant_odb.sh $build/final.odb tests/faults/bank_orientation.tcl"
-command = "BUILD_DIR=$build CHECK_DB=$build/final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
+build   = "tests/faults/plant_odb.sh $base/10_eco.odb tests/faults/bank_orientation.tcl"
+command = "BUILD_DIR=$base CHECK_DB=$base/10_eco.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "FAIL  bank_orientation"
-needs   = ["$build/final.odb"]
+needs   = ["$base/10_eco.odb"]
 release = true
 
 # Setup arc of chain_n_sum[0] raised by 25 ps in the late SS view

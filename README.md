@@ -10,11 +10,64 @@ banks (`fakeram7_64x256`) are crossfaded over 16 blocks on each update, and a
 the downstream error. The chip arrays 64 slices in one chain; `cdeq_pair` is
 the test top of two slices abutted north to south.
 
-![cdeq_slice, routed and filled, spare clusters in red (run R14)](runs/cdeq_slice_r14.png)
+![cdeq_slice after the SATURATION ECO, spare clusters in red and the spares that it used in cyan (run R15)](runs/cdeq_slice_r15.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
 for the top-level owner in `doc/integration.rst`.
+
+## Release 1.2, in progress
+
+Release 1.2 adds register 13, `SATURATION` (interface specification,
+section 6), whose three write-one-to-clear bits record a clamped sum in the
+southbound hop, a clamped regeneration target and a clamped residual. It is
+made as a metal-only engineering change on release 1.1's routed and filled
+database, with spare cells and new metal alone. Release 1.1's RTL, bench and
+flow stay as they are, so `make` still rebuilds release 1.1; the change lives
+in `eco/`.
+
+- `eco/patches/` holds the RTL, model, bench and specification changes as
+  patches, which `make eco-src` applies to a copy in
+  `build/cdeq_slice_eco/src`, with design files for the slice and the test
+  top on that copy. `make eco-synth` synthesizes the patched RTL with the
+  release's own script into the netlist that equivalence compares with.
+- `eco/saturation.eco` is the change's netlist on spare cells. Its inputs are
+  nets of release 1.1 that `eco/prove_nets.py` proved equal or complementary
+  to the needed signals (`make eco-prove` repeats the proofs).
+  `eco/eco_patch.tcl` connects it (`make eco-patch`), and
+  `eco/route_held.tcl` routes only the changed nets, with every other wire
+  held as special wiring (`make eco-route`). The release's final, GDS, view
+  and hand-off stages then run on the result (`make eco-handoff`), and
+  `make eco-timing` and `make eco-checks` time and check it.
+- `signoff/cdeq_slice_eco.toml` is its sign-off configuration. It includes
+  the slice's locked limits unchanged, holds the base layers, pins, ports,
+  outline, clock tree and the masks of V0, M6 to M9 and V5 to V9 under
+  `[frozen]`, and has goals of no cell added, removed, moved or resized and
+  at most 75 nets rerouted. `signoff/cdeq_pair_eco.toml` signs off the test
+  top built from the ECO's hand-off folder.
+
+The ECO's figures on run R15 (record "SATURATION register by metal-only ECO,
+run R15") are listed below.
+
+| Figure | Run R15 |
+|---|---|
+| Cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off `frozen`) |
+| Spare cells used | 31 in 5 clusters: 7 INV, 9 NAND2, 3 NOR2, 3 AOI22, 3 OAI22, 3 AO22, 3 SDFH |
+| Nets rerouted | 75, the count the mapping plans |
+| Masks changed | M1 to M5, V1 to V4 |
+| Setup at SS, func / shift | +18.7 / +303.7 ps (release 1.1: +39.9 / +368.5) |
+| Hold at FF, both modes | +4.8 ps, unchanged |
+| Power | 74.95 mW |
+| Run time | 25 minutes on 8 threads, routing 5.5 of them |
+
+Release 1.2 is not cut yet. Run R15 was made in the project's checkout on
+release 1.1's database of run R14, not by `make signoff` from a clean
+checkout. What stands open is listed under Status.
+
+Releases 1.1 and 1.0 rebuild from their commits:
+
+    git checkout 3d75750 && make signoff NUM_THREADS=8 RELEASE=1.1
+    git checkout b3fc809 && make signoff NUM_THREADS=8
 
 ## Release 1.1
 
@@ -122,7 +175,34 @@ The own checks of run R14 are listed below. Each one's planted fault is a
 | Seam DRC of the test top | `make seam-drc` | pass |
 | Delay-buffer reads at the macro pins | `make dbuf-reads` | pass, 3 of 3 runs |
 
+The own checks of run R15, the ECO, all pass (`make eco-checks`, with the
+simulations on the patched sources):
+
+| Check | Result on run R15 |
+|---|---|
+| Four-state reset simulation | pass, with the `SATURATION` register |
+| Scan shift through every chain | pass, 8 of 8 chains, chains 4 to 6 of 668 flops with the new ones, 113 spare flops off them |
+| Floorplan and scan targets | 0 of 54 items failed, on release 1.1's database before fill, since fill removes the placement blockages that the check reads and the ECO moves no cell |
+| Spare cells | pass, 31 used spares counted apart, the other 1,071 checked as before |
+| Liberty views, hand-off SDC, SLVT, insertion | pass; 114 port-group slacks within 1 ps, 0.30% SLVT, 326.0 ps |
+| Delay-buffer reads | pass, 3 of 3 runs |
+| Net proofs of the mapping | pass, 14 of 14 nets (`make eco-prove`) |
+| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF) |
+
 Weaknesses that stay open:
+
+- Release 1.2 is not cut: `make signoff` has not yet been run from a clean
+  checkout with the ECO, and the release runs of the ECO's slice and test top
+  are still to come.
+- The release 1.2 bench's saturation run is joined to the register port's
+  run (`test=regport+saturation`), since sign-off allows twelve runs.
+- The ECO costs the worst setup path 21.2 ps (+18.7 ps left at SS), because
+  the target clamp is taken from a NAND3 before its buffers. The buffered
+  copies arrive 77 ps later and would leave the new flag no slack.
+- A clear of `SATURATION` that a register reset leaves unacknowledged is
+  performed again from the held request and can clear a bit set in between.
+  The interface specification (section 8.11) states this and tells software
+  how to avoid it; the hardware does not prevent it (review case T1).
 
 - Sign-off's mutant 15 (the read select of delay-buffer bank 3 stuck at 1)
   survives its mutation run, since it changes only reads whose data no output
@@ -142,8 +222,6 @@ Weaknesses that stay open:
   gates are left untimed. Sign-off times them, and the `shift` figures above
   are sign-off's. The test top's flat timing frees `scan_en` in `shift` and
   times them.
-- No metal-only change has yet been made with the spare cells, so their
-  coverage of a 30-gate change rests on the grid's density.
 - The planted fault of `check-insertion` is caught on a message that the
   check also prints when it cannot run at all.
 - Power and every path through the SRAMs rest on the kit's typical-only
@@ -167,12 +245,14 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants and coverage, the flow through scan stitching and the spare cells after global placement, `signoff run --early` on that database, the test top's bench, mutants and coverage and its early run on a netlist with the slice as a black box, and the floorplan check |
+| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants and coverage, the flow through scan stitching and the spare cells after global placement, `signoff run --early` on that database, the test top's bench, mutants and coverage and its early run on a netlist with the slice as a black box, the floorplan check, and the lock, design and bench checks of release 1.2 on the patched sources |
 | `make detail` | synthesis to detailed placement (`build/cdeq_slice/7_detail.odb`) |
 | `make gds views` | clock tree, routing, the post-route hold ECO, fill, `final.odb`, `final.gds` and the hand-off views |
 | `make handoff` | the hand-off folder `build/cdeq_slice/handoff`: GDS, LEF, Liberty at SS, TT and FF (late, and early for hold), netlist, SPEF, a self-contained SDC for each mode and corner, and a `MANIFEST` with the commit, the run name (`RUN`), the release (`RELEASE`) and a SHA-256 checksum of each file |
 | `make pair-gds` | the test top, built from the slice's hand-off folder (`PAIR_SLICE`), to `build/cdeq_pair/final.gds` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each, and the project's own checks |
+| `make eco-handoff` | release 1.2: the patched sources, the reference netlist, the spare cell patch, the held routing, and the final, GDS, view and hand-off stages on `build/cdeq_slice_eco` |
+| `make eco-timing`, `make eco-checks`, `make eco-prove` | every endpoint of the ECO's database at every corner and mode, the own checks on it, and the proofs of the nets it uses |
+| `make signoff` | release 1.1 from a clean checkout to GDS, the release 1.2 ECO on it, the test top from release 1.2's hand-off folder, `signoff run` on each, and the project's own checks |
 | `make own-checks`, `make worst-paths` | the slice's own checks on a finished build, and the worst setup and hold paths of each mode |
 
 Stages run with `NUM_THREADS=8`, and results repeat exactly only at a fixed
