@@ -34,3 +34,20 @@ cdeq_slice,setup_slack_ns,0.039869
 cdeq_slice,synth_cells,48405
 cdeq_slice,timed_endpoints,20602
 cdeq_slice,wire_length_um,238195
+cdeq_slice_eco,bench_bins_per_cycle,8
+cdeq_slice_eco,bench_cycles,23600
+cdeq_slice_eco,bench_hop_north_cycles,3
+cdeq_slice_eco,bench_hop_south_cycles,3
+cdeq_slice_eco,cell_area_um2,6819.97
+cdeq_slice_eco,core_area_um2,19637.5
+cdeq_slice_eco,die_area_um2,19744.8
+cdeq_slice_eco,excepted_endpoints,2342
+cdeq_slice_eco,exceptions,16
+cdeq_slice_eco,hold_slack_ns,0.004785
+cdeq_slice_eco,max_delays_ns,1
+cdeq_slice_eco,period_ns,1
+cdeq_slice_eco,power_mw,74.9522
+cdeq_slice_eco,setup_slack_ns,0.01873
+cdeq_slice_eco,synth_cells,46851
+cdeq_slice_eco,timed_endpoints,20614
+cdeq_slice_eco,wire_length_um,238688
