@@ -195,14 +195,43 @@ The ``read_data`` setup figure is that of the 1 ns limit between
 6 Sign-off and checks
 =====================
 
-Sign-off's run of the ECO's configuration without the function group and the
-project group passed all 22 checks that it ran, among them ``equiv`` (4,749
-registers proved against the patched RTL's synthesis), ``frozen`` (no change
-to base layers, pins, outline, ports, clock tree or the frozen masks),
-``crossings``, ``slack``, ``drc`` and ``lvs``. Its figures were
-``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
-of 0 and ``nets_rerouted`` of 75, the count that the mapping plans. Power
-reads 74.95 mW and IR drop 0.71%.
+The full sign-off run of the ECO's configuration on R15 (with ``--record``)
+ended ``SIGNOFF PASS`` with 30 checks passed; antenna (no rules in the kit),
+rebuilt and levels had nothing to judge, and record wrote the figures. Among
+the checks:
 
-Not yet run on R15: the function group with the release 1.2 bench, and the
-release and record runs.
+- ``equiv`` proved the 4,749 registers, 276 outputs and 1,114 macro inputs of
+  the routed netlist equal to the patched RTL's synthesis.
+- ``frozen`` found no change to the base layers, pins, pin order, outline,
+  ports, clock tree or the masks of V0, M6 to M9 and V5 to V9, and its
+  figures met the change's goals: ``cells_added``, ``cells_removed``,
+  ``cells_moved`` and ``cells_resized`` of 0 and ``nets_rerouted`` of 75, the
+  count that the mapping plans.
+- ``bench`` passed its twelve runs, the saturation run joined to the register
+  port's, and measured 8 bins a cycle and 3-cycle hops. ``coverage`` read
+  99.7% of lines and 99.2% of branches. ``mutants`` caught 29 of 30 (the
+  survivor is mutant 15 of release 1.1, caught by ``make dbuf-reads``) and 20
+  of 20 control mutants.
+- ``slack``, ``drc``, ``lvs``, ``crossings``, ``ir`` (0.71%) and ``power``
+  (74.95 mW) passed.
+- ``faults`` caught its three quick faults. The eight that need a routed
+  build are planted by the ``--release`` run.
+
+Every own check passes on R15 (README, Status). The floorplan check reads
+release 1.1's database before fill, because fill removes the placement
+blockages whose channel rule it checks, so it fails on any filled database,
+release 1.1's included. The ECO moves no cell.
+
+7 Misses on the way
+===================
+
+- The first mapping put the target clamp logic 21 um from its source and
+  took the reset from the root of its buffer tree. Timing read +8.3 ps of
+  setup at SS (32 ps lost) and 67 ps lost on the reset paths. The second
+  mapping, in this record, fixed both by another choice of spare cells and
+  nets.
+- The first patch stopped on ODB-0370 and ODB-0372, since the spares and
+  their tie nets are dont_touch. The script clears dont_touch around each
+  connection and sets it again.
+- ``check_floorplan`` failed its channel rule on the ECO's database, as it
+  does on release 1.1's filled database (see section 6).

@@ -60,9 +60,12 @@ run R15") are listed below.
 | Power | 74.95 mW |
 | Run time | 25 minutes on 8 threads, routing 5.5 of them |
 
-Release 1.2 is not cut yet. Run R15 was made in the project's checkout on
-release 1.1's database of run R14, not by `make signoff` from a clean
-checkout. What stands open is listed under Status.
+The ECO's slice is **signed off** on run R15: its full sign-off run ended
+`SIGNOFF PASS` with 30 checks passed, `frozen`, `equiv` and the change's
+goals among them. Release 1.2 is not cut yet. Run R15 was made in the
+project's checkout on release 1.1's database of run R14, not by
+`make signoff` from a clean checkout. What stands open is listed under
+Status.
 
 Releases 1.1 and 1.0 rebuild from their commits:
 
