@@ -190,7 +190,7 @@ simulations on the patched sources):
 | Liberty views, hand-off SDC, SLVT, insertion | pass; 114 port-group slacks within 1 ps, 0.30% SLVT, 326.0 ps |
 | Delay-buffer reads | pass, 3 of 3 runs |
 | Net proofs of the mapping | pass, 14 of 14 nets (`make eco-prove`) |
-| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF) |
+| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF), seam DRC passes |
 
 Weaknesses that stay open:
 
