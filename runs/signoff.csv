@@ -17,6 +17,24 @@ cdeq_pair,setup_slack_ns,-0.318398
 cdeq_pair,synth_cells,0
 cdeq_pair,timed_endpoints,2222
 cdeq_pair,wire_length_um,9341.2
+cdeq_pair_eco,bench_bins_per_cycle,16
+cdeq_pair_eco,bench_cycles,22967
+cdeq_pair_eco,bench_head_to_south_cycles,6
+cdeq_pair_eco,bench_latency_u0_cycles,9
+cdeq_pair_eco,bench_latency_u1_cycles,9
+cdeq_pair_eco,cell_area_um2,75.7577
+cdeq_pair_eco,core_area_um2,46422.7
+cdeq_pair_eco,die_area_um2,46656
+cdeq_pair_eco,excepted_endpoints,16
+cdeq_pair_eco,exceptions,8
+cdeq_pair_eco,hold_slack_ns,-0.193526
+cdeq_pair_eco,max_delays_ns,1
+cdeq_pair_eco,period_ns,1
+cdeq_pair_eco,power_mw,150.47
+cdeq_pair_eco,setup_slack_ns,-0.31837
+cdeq_pair_eco,synth_cells,0
+cdeq_pair_eco,timed_endpoints,2222
+cdeq_pair_eco,wire_length_um,9341.96
 cdeq_slice,bench_bins_per_cycle,8
 cdeq_slice,bench_cycles,23600
 cdeq_slice,bench_hop_north_cycles,3

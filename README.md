@@ -60,7 +60,10 @@ run R15") are listed below.
 | Power | 74.95 mW |
 | Run time | 25 minutes on 8 threads, routing 5.5 of them |
 
-The ECO's slice is **signed off** on run R15: its full sign-off run ended
+The test top built from the ECO's hand-off folder ended `SIGNOFF OPEN`
+with 26 checks passed, `levels` among them on the ECO slice's run, and is
+open only on the `tool:` rows of parasitics and slack, as release 1.1's test
+top. The ECO's slice is **signed off** on run R15: its full sign-off run ended
 `SIGNOFF PASS` with 30 checks passed, `frozen`, `equiv` and the change's
 goals among them. Release 1.2 is not cut yet. Run R15 was made in the
 project's checkout on release 1.1's database of run R14, not by
