@@ -1,18 +1,5 @@
-diff -ru a/designs/cdeq_slice.json b/designs/cdeq_slice.json
---- a/designs/cdeq_slice.json	2026-12-23 17:14:12.551827580 +0000
-+++ b/designs/cdeq_slice.json	2026-12-23 17:14:12.561078062 +0000
-@@ -17,7 +17,7 @@
-     "seconds": 20,
-     "plusargs": [
-       "+test=workload", "+test=regen", "+test=correlator", "+test=chain_roles",
--      "+test=tokens", "+test=commit", "+test=launch", "+test=regport",
-+      "+test=tokens", "+test=commit", "+test=launch", "+test=regport+saturation",
-       "+test=reset_reg", "+test=reset_compute", "+test=stale",
-       "+test=delay_change"
-     ]
-diff -ru a/tb/cdeq_model_pkg.sv b/tb/cdeq_model_pkg.sv
---- a/tb/cdeq_model_pkg.sv	2026-12-23 17:14:12.547179989 +0000
-+++ b/tb/cdeq_model_pkg.sv	2026-12-23 17:14:12.556203251 +0000
+--- a/tb/cdeq_model_pkg.sv
++++ b/tb/cdeq_model_pkg.sv
 @@ -23,6 +23,7 @@
    localparam int REGEN_MAX    = 640;
    localparam int REGEN_MIN    = 512;
@@ -221,9 +208,8 @@ diff -ru a/tb/cdeq_model_pkg.sv b/tb/cdeq_model_pkg.sv
        if (busy_now) last_busy = cyc;
        cyc++;
      endfunction
-diff -ru a/tb/cdeq_slice_tb.sv b/tb/cdeq_slice_tb.sv
---- a/tb/cdeq_slice_tb.sv	2026-12-23 17:14:12.547476032 +0000
-+++ b/tb/cdeq_slice_tb.sv	2026-12-23 17:14:12.556366920 +0000
+--- a/tb/cdeq_slice_tb.sv
++++ b/tb/cdeq_slice_tb.sv
 @@ -160,6 +160,11 @@
    token_t token_list[$];
    int     block_phase = 0;
@@ -376,7 +362,7 @@ diff -ru a/tb/cdeq_slice_tb.sv b/tb/cdeq_slice_tb.sv
      cycles(20);
      #(0.23);
      rst_reg_n = 1;
-@@ -1655,6 +1714,367 @@
+@@ -1655,6 +1714,368 @@
    endtask
  
    // ===========================================================================
@@ -411,8 +397,9 @@ diff -ru a/tb/cdeq_slice_tb.sv b/tb/cdeq_slice_tb.sv
 +  task automatic sat_expect(input bit [2:0] value);
 +    longint    access;
 +    bit [31:0] data;
++    // write data all ones on a read, which must clear nothing
 +    plan_access(0, access);
-+    reg_transfer(0, REG_SATURATION, 0, data, "SATURATION", access);
++    reg_transfer(0, REG_SATURATION, 32'hffff_ffff, data, "SATURATION", access);
 +    if (data !== 32'(value))
 +      fail($sformatf("cycle %0d: SATURATION read %08h, expected %08h", cyc, data, value), "saturation");
 +  endtask
@@ -744,7 +731,7 @@ diff -ru a/tb/cdeq_slice_tb.sv b/tb/cdeq_slice_tb.sv
    // Main
    // ===========================================================================
  
-@@ -1674,7 +2094,36 @@
+@@ -1674,7 +2095,36 @@
        end
      join_none
  
@@ -782,7 +769,7 @@ diff -ru a/tb/cdeq_slice_tb.sv b/tb/cdeq_slice_tb.sv
        "workload":      run_workload();
        "regen":         run_regen();
        "correlator":    run_correlator();
-@@ -1687,18 +2136,41 @@
+@@ -1687,18 +2137,41 @@
        "reset_compute": run_reset_compute();
        "stale":         run_stale();
        "delay_change":  run_delay_change();
@@ -828,3 +815,14 @@ diff -ru a/tb/cdeq_slice_tb.sv b/tb/cdeq_slice_tb.sv
  
    task automatic finish_run();
      foreach (model.accesses[n])
+--- a/designs/cdeq_slice.json
++++ b/designs/cdeq_slice.json
+@@ -17,7 +17,7 @@
+     "seconds": 20,
+     "plusargs": [
+       "+test=workload", "+test=regen", "+test=correlator", "+test=chain_roles",
+-      "+test=tokens", "+test=commit", "+test=launch", "+test=regport",
++      "+test=tokens", "+test=commit", "+test=launch", "+test=regport+saturation",
+       "+test=reset_reg", "+test=reset_compute", "+test=stale",
+       "+test=delay_change"
+     ]
