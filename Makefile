@@ -193,7 +193,8 @@ own-check-faults: $(BUILD_DIR)/5_stitch.odb
 	$(MAKE) own-check-faults-more
 
 # Full rebuild of release 1.1 to GDS, the release 1.2 ECO on its routed
-# database, the test top built from release 1.2's hand-off folder, then
+# database with the patched sources and their reference netlist, the test
+# top built from release 1.2's hand-off folder, then
 # sign-off and own checks at each. Every step runs even after a miss, and the
 # target fails at the end if any did. Each step has a line of its own because
 # make -n runs every line that calls $(MAKE), which would otherwise start the
@@ -206,7 +207,7 @@ signoff: $(HANDOFF_DIR)/MANIFEST
 	@rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/slice_full \
 		-j $(NUM_THREADS) || echo slice-signoff >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-handoff || echo eco >> $(SIGNOFF_MISSES)
+	$(MAKE) eco-synth eco-handoff || echo eco >> $(SIGNOFF_MISSES)
 	signoff run signoff/cdeq_slice_eco.toml -D build=$(ECO_DIR) -D base=$(BUILD_DIR) \
 		--out $(SIGNOFF_DIR)/slice_eco_full -j $(NUM_THREADS) || echo eco-signoff >> $(SIGNOFF_MISSES)
 	$(MAKE) pair-gds pair-picture PAIR_SLICE=$(ECO_HANDOFF) PAIR_BUILD_DIR=$(PAIR_ECO_DIR) \
