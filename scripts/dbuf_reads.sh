@@ -114,7 +114,10 @@ fi
 
 # Build
 # The clock gate wrapper needs ICGx1_ASAP7_75t_R, taken here from the kit's
-# Verilog model. The flags follow sign-off's bench build.
+# Verilog model. The flags follow sign-off's bench build, except that the
+# C++ is compiled without optimization: with the bench of release 1.2 one
+# generated file holds 12 MB, which gcc -O1 did not compile within 15
+# minutes and -O0 compiles in 75 s (sign-off compiles that file at -O0 too).
 rm -rf "$work/obj"
 timeout $build_limit verilator --timing --timescale $timescale -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
@@ -126,7 +129,7 @@ status=$?
 [ $status -eq 124 ] && fail "Verilator timed out after $build_limit s, see $work/verilate.log"
 [ $status -eq 0 ] || fail "Verilator failed with $status, see $work/verilate.log"
 
-timeout $build_limit make -s -C "$work/obj" -f Vbench.mk -j $threads OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+timeout $build_limit make -s -C "$work/obj" -f Vbench.mk -j $threads OPT_FAST=-O0 OPT_GLOBAL=-O0 \
   OBJCACHE= > "$work/make.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "C++ build timed out after $build_limit s, see $work/make.log"
