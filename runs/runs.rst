@@ -177,6 +177,15 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 54,505
      - 6,820.0
+   * - R16, release 1.2
+     - release 1.1 rebuilt, ECO, GDS, views, hand-off, sign-off
+     - +18.7
+     - 0
+     - +4.8
+     - 0
+     - clean
+     - 54,505
+     - 6,820.0
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -220,3 +229,10 @@ R15 adds the ``SATURATION`` register of release 1.2 to R14's routed and
 filled database with 31 spare cells and new metal, rerouting 75 nets with
 every other wire held. Its record is "SATURATION register by metal-only ECO,
 run R15".
+
+R16 is release 1.2: ``make signoff NUM_THREADS=8`` from a clean checkout
+with an empty build folder, at commit fd3cc26. It rebuilt release 1.1, made
+the ECO of R15 on it with the same result, and built the test top from the
+ECO's hand-off folder. Two earlier starts stopped on faults of the project
+that only a clean checkout shows, and were fixed first. Its record is
+"Release 1.2, run R16".

@@ -10,21 +10,29 @@ banks (`fakeram7_64x256`) are crossfaded over 16 blocks on each update, and a
 the downstream error. The chip arrays 64 slices in one chain; `cdeq_pair` is
 the test top of two slices abutted north to south.
 
-![cdeq_slice after the SATURATION ECO, spare clusters in red and the spares that it used in cyan (run R15)](runs/cdeq_slice_r15.png)
+![cdeq_slice of release 1.2, spare clusters in red and the spares that the ECO used in cyan (run R15; drawn again from run R16, the picture is the same byte for byte)](runs/cdeq_slice_r15.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
 for the top-level owner in `doc/integration.rst`.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds register 13, `SATURATION` (interface specification,
+Release 1.2 is commit fd3cc26, built by run R16: `make signoff
+NUM_THREADS=8` from a clean checkout with an empty `build/`, not moved while
+it ran (run record "Release 1.2, run R16"). It rebuilt release 1.1, applied
+the ECO to its routed database, and signed off both slices and the test top.
+
+What changed: register 13, `SATURATION` (interface specification,
 section 6), whose three write-one-to-clear bits record a clamped sum in the
-southbound hop, a clamped regeneration target and a clamped residual. It is
-made as a metal-only engineering change on release 1.1's routed and filled
-database, with spare cells and new metal alone. Release 1.1's RTL, bench and
-flow stay as they are, so `make` still rebuilds release 1.1; the change lives
-in `eco/`.
+southbound hop, a clamped regeneration target and a clamped residual. A set
+wins over a same-cycle clear, and only the compute reset clears the register.
+It is made as a **metal-only** engineering change on release 1.1's routed and
+filled database, with spare cells and new metal alone: every needed signal
+was found as a net of release 1.1 or built from the spares within reach, so
+the all-layer change was not needed. Release 1.1's RTL, bench and flow stay
+as they are, so `make` still rebuilds release 1.1; the change lives in
+`eco/`.
 
 - `eco/patches/` holds the RTL, model, bench and specification changes as
   patches, which `make eco-src` applies to a copy in
@@ -46,32 +54,41 @@ in `eco/`.
   at most 75 nets rerouted. `signoff/cdeq_pair_eco.toml` signs off the test
   top built from the ECO's hand-off folder.
 
-The ECO's figures on run R15 (record "SATURATION register by metal-only ECO,
-run R15") are listed below.
+The ECO's figures on run R16, the same as on run R15 where it was first made
+(records "Release 1.2, run R16" and "SATURATION register by metal-only ECO,
+run R15"):
 
-| Figure | Run R15 |
+| Figure | Run R16 |
 |---|---|
-| Cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off `frozen`) |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off `frozen` and goals) |
 | Spare cells used | 31 in 5 clusters: 7 INV, 9 NAND2, 3 NOR2, 3 AOI22, 3 OAI22, 3 AO22, 3 SDFH |
 | Nets rerouted | 75, the count the mapping plans |
-| Masks changed | M1 to M5, V1 to V4 |
+| Masks changed | M1 to M5, V1 to V4 (V0, M6 to M9, V5 to V9 held by `frozen`) |
 | Setup at SS, func / shift | +18.7 / +303.7 ps (release 1.1: +39.9 / +368.5) |
 | Hold at FF, both modes | +4.8 ps, unchanged |
-| Power | 74.95 mW |
-| Run time | 25 minutes on 8 threads, routing 5.5 of them |
+| Power | 74.95 mW, unchanged to 0.01 mW |
+| ECO run time | 12 minutes on 8 threads, the held routing 144 s of them |
 
-The test top built from the ECO's hand-off folder ended `SIGNOFF OPEN`
-with 26 checks passed, `levels` among them on the ECO slice's run, and is
-open only on the `tool:` rows of parasitics and slack, as release 1.1's test
-top. The ECO's slice is **signed off** on run R15: its full sign-off run ended
-`SIGNOFF PASS` with 30 checks passed, `frozen`, `equiv` and the change's
-goals among them. Release 1.2 is not cut yet. Run R15 was made in the
-project's checkout on release 1.1's database of run R14, not by
-`make signoff` from a clean checkout. What stands open is listed under
-Status.
+- The ECO's slice is **signed off**: its full run and its `--release` run
+  both ended `SIGNOFF PASS` with 31 checks passed, `frozen`, `equiv`,
+  `goals` and `record` among them. The release run planted all eleven
+  faults of the own checks, and each check caught its fault.
+- The test top built from the release 1.2 hand-off folder is **not signed
+  off**, as in release 1.1: its full run ended `SIGNOFF OPEN` with 27
+  checks passed, `levels` on the ECO slice's run among them, and is open only
+  on the `tool:` rows of parasitics and slack (signoff/pending), which were
+  tried again with signoff 1.6d and fail on the same cause as at release
+  1.1. Its flat timing stands in for them and passes. Its `--release` run
+  was still running at this commit.
+- Every own check passes on release 1.1's rebuilt slice and on the ECO
+  (Status), but for the test top's seam DRC, which was still running at
+  this commit.
+- The hand-off folder `build/cdeq_slice_eco/handoff` has a manifest naming
+  commit fd3cc26, release 1.2 and its base, release 1.1.
 
-Releases 1.1 and 1.0 rebuild from their commits:
+Releases 1.2, 1.1 and 1.0 rebuild from their commits:
 
+    git checkout fd3cc26 && make signoff NUM_THREADS=8
     git checkout 3d75750 && make signoff NUM_THREADS=8 RELEASE=1.1
     git checkout b3fc809 && make signoff NUM_THREADS=8
 
@@ -181,10 +198,11 @@ The own checks of run R14 are listed below. Each one's planted fault is a
 | Seam DRC of the test top | `make seam-drc` | pass |
 | Delay-buffer reads at the macro pins | `make dbuf-reads` | pass, 3 of 3 runs |
 
-The own checks of run R15, the ECO, all pass (`make eco-checks`, with the
-simulations on the patched sources):
+The own checks of run R16 on release 1.1's rebuilt slice gave the same
+lines as on run R14. On the ECO of run R16, release 1.2, they all pass
+(`make eco-checks`, with the simulations on the patched sources):
 
-| Check | Result on run R15 |
+| Check | Result on run R16 |
 |---|---|
 | Four-state reset simulation | pass, with the `SATURATION` register |
 | Scan shift through every chain | pass, 8 of 8 chains, chains 4 to 6 of 668 flops with the new ones, 113 spare flops off them |
@@ -193,13 +211,14 @@ simulations on the patched sources):
 | Liberty views, hand-off SDC, SLVT, insertion | pass; 114 port-group slacks within 1 ps, 0.30% SLVT, 326.0 ps |
 | Delay-buffer reads | pass, 3 of 3 runs |
 | Net proofs of the mapping | pass, 14 of 14 nets (`make eco-prove`) |
-| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF), seam DRC passes |
+| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF); seam DRC still running at this commit |
 
 Weaknesses that stay open:
 
-- Release 1.2 is not cut: `make signoff` has not yet been run from a clean
-  checkout with the ECO, and the release runs of the ECO's slice and test top
-  are still to come.
+- The manifest of release 1.2's hand-off folder names its base as release
+  1.1 and the build folder that the ECO started from, not a commit: in
+  `make signoff` that base is release 1.1 rebuilt at the same commit by
+  its unchanged flow.
 - The release 1.2 bench's saturation run is joined to the register port's
   run (`test=regport+saturation`), since sign-off allows twelve runs.
 - The ECO costs the worst setup path 21.2 ps (+18.7 ps left at SS), because
@@ -256,7 +275,7 @@ generated file.
 | `make gds views` | clock tree, routing, the post-route hold ECO, fill, `final.odb`, `final.gds` and the hand-off views |
 | `make handoff` | the hand-off folder `build/cdeq_slice/handoff`: GDS, LEF, Liberty at SS, TT and FF (late, and early for hold), netlist, SPEF, a self-contained SDC for each mode and corner, and a `MANIFEST` with the commit, the run name (`RUN`), the release (`RELEASE`) and a SHA-256 checksum of each file |
 | `make pair-gds` | the test top, built from the slice's hand-off folder (`PAIR_SLICE`), to `build/cdeq_pair/final.gds` |
-| `make eco-handoff` | release 1.2: the patched sources, the reference netlist, the spare cell patch, the held routing, and the final, GDS, view and hand-off stages on `build/cdeq_slice_eco` |
+| `make eco-synth eco-handoff` | release 1.2: the patched sources and their reference netlist (`eco-synth`), then the spare cell patch, the held routing, and the final, GDS, view and hand-off stages on `build/cdeq_slice_eco` (`eco-handoff`, which builds the layout alone) |
 | `make eco-timing`, `make eco-checks`, `make eco-prove` | every endpoint of the ECO's database at every corner and mode, the own checks on it, and the proofs of the nets it uses |
 | `make signoff` | release 1.1 from a clean checkout to GDS, the release 1.2 ECO on it, the test top from release 1.2's hand-off folder, `signoff run` on each, and the project's own checks |
 | `make own-checks`, `make worst-paths` | the slice's own checks on a finished build, and the worst setup and hold paths of each mode |
