@@ -18,8 +18,8 @@ routed database, signed off the ECO's slice, built the test top from the
 ECO's hand-off folder, signed it off, and ran every own check. Release 1.2
 is commit fd3cc26.
 
-``make signoff`` started at 23:06 and was still in its last check, the seam DRC of the
-test top, at 01:34. Its steps took:
+``make signoff`` started at 23:06 and was still in its last check, the
+seam DRC of the test top, at 01:34. Its steps took:
 
 ==========================================  ===========
 Step                                        Time
@@ -76,8 +76,10 @@ earlier commits of the misses below (section 7). Their GDS, LEF, netlist
 and Liberty files have the same SHA-256 checksums as R16's, and release
 1.1's final netlist compares equal byte for byte. The SPEF files differ
 only in their date line and the hand-off SDCs only in the commit line of
-their header. The sign-off figures of both slices equal those of R14 and
-R15 to every printed digit, and ``record`` passed on both.
+their header. Every figure of the three full sign-off runs (release 1.1's
+slice, the ECO's slice and the test top) equals the one recorded from R14
+and R15 in ``runs/signoff.csv`` to every recorded digit, and ``record``
+passed in each.
 
 The ECO's manifest begins::
 
@@ -116,11 +118,12 @@ Routing markers                    0                0
 
 The worst setup path in ``func`` stays the one into
 ``u_regen.target[30]``, which loses 21.2 ps to the load that the target
-clamp's spare NAND2 puts on its source (run record R15, section 5). The
-worst ``shift`` setup path is now the register port's address into
-``read_data[1]``, whose last cell is now the AO22 of spare_34 that ORs in
-the ``target`` flag, within the 1 ns bound of the clock crossing. The masks, spares and mapping are those of R15
-(run record R15, sections 2 to 4).
+clamp's spare NAND2 puts on its source (run record "SATURATION register by
+metal-only ECO, run R15", section 5). The worst ``shift`` setup path is now
+the register port's address into ``read_data[1]``, whose last cell is the
+AO22 of spare_34 that ORs in the ``target`` flag, within the 1 ns bound of
+the clock crossing. The mapping, the spares and the changed masks are those
+of R15 (same record, sections 2 to 4).
 
 5 Own checks
 ============
