@@ -18,8 +18,8 @@ routed database, signed off the ECO's slice, built the test top from the
 ECO's hand-off folder, signed it off, and ran every own check. Release 1.2
 is commit fd3cc26.
 
-``make signoff`` started at 23:06 and was still in its last check, the
-seam DRC of the test top, at 01:34. Its steps took:
+``make signoff`` started at 23:06 and ended at 01:56 with exit 0, after
+2 hours 50 minutes, no step having missed. Its steps took:
 
 ==========================================  ===========
 Step                                        Time
@@ -36,7 +36,7 @@ Test top, full sign-off                     12 min
 Own checks on release 1.1                   17 min
 Own checks and net proofs on the ECO        14 min
 Test top's flat timing                      4 min
-Test top's seam DRC                         running at 01:34
+Test top's seam DRC                         35 min
 ==========================================  ===========
 
 The release runs were made in the same clone, each with its own folder,
@@ -65,7 +65,7 @@ Test top, full                 ``SIGNOFF OPEN cdeq_pair_eco (not signed off): 27
                                parasitics, slack; not applicable: frozen, antenna, rebuilt,
                                goals, faults``
 Test top, ``--release``        running at 01:34
-``make signoff``               running at 01:34
+``make signoff``               exit 0, no step missed
 =============================  ==============================================================
 
 3 Reproduction
@@ -151,6 +151,7 @@ section 5), line for line.
    prove_saturation_nets: regport_access PASS (result    5 nets proved, 0 candidates undecided, 6.8 s, exit 0)
    prove_saturation_nets: residual_clamp PASS (result    3 nets proved, 0 candidates undecided, 8.8 s, exit 0)
    pair_flat_timing: PASS (setup at SS and hold at FF met in func/SS func/FF shift/SS shift/FF)
+   seam_drc: PASS (every marker of the seam band repeats in a half strip)
 
 Chains 4 to 6 shift 668 flops each, the new flag flops among them, and the
 other five chains are those of release 1.1. The spare check counts the 31

@@ -81,8 +81,8 @@ run R15"):
   1.1. Its flat timing stands in for them and passes. Its `--release` run
   was still running at this commit.
 - Every own check passes on release 1.1's rebuilt slice and on the ECO
-  (Status), but for the test top's seam DRC, which was still running at
-  this commit.
+  (Status), and `make signoff` ended with exit 0 after 2 hours 50
+  minutes.
 - The hand-off folder `build/cdeq_slice_eco/handoff` has a manifest naming
   commit fd3cc26, release 1.2 and its base, release 1.1.
 
@@ -211,7 +211,7 @@ lines as on run R14. On the ECO of run R16, release 1.2, they all pass
 | Liberty views, hand-off SDC, SLVT, insertion | pass; 114 port-group slacks within 1 ps, 0.30% SLVT, 326.0 ps |
 | Delay-buffer reads | pass, 3 of 3 runs |
 | Net proofs of the mapping | pass, 14 of 14 nets (`make eco-prove`) |
-| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF); seam DRC still running at this commit |
+| Test top from the release 1.2 hand-off | flat timing passes in both modes (func +9.8 / +4.8 ps, shift +303.7 / +4.8 ps, setup SS / hold FF); seam DRC passes |
 
 Weaknesses that stay open:
 
