@@ -64,7 +64,9 @@ ECO slice, ``--release``       ``SIGNOFF PASS cdeq_slice_eco: 31 passed; not app
 Test top, full                 ``SIGNOFF OPEN cdeq_pair_eco (not signed off): 27 passed; open:
                                parasitics, slack; not applicable: frozen, antenna, rebuilt,
                                goals, faults``
-Test top, ``--release``        running at 01:34
+Test top, ``--release``        ``SIGNOFF FAIL cdeq_pair_eco (not signed off): 28 passed; failed:
+                               parasitics, slack; not applicable: frozen, antenna, rebuilt,
+                               goals``
 ``make signoff``               exit 0, no step missed
 =============================  ==============================================================
 
@@ -192,7 +194,12 @@ spare_input_floated         ``spare_01_nand2_0/A floats``
 handoff_sdc_budget          ``func SS: fft input setup off by``
 ==========================  ===================================================
 
-The test top's release run was still planting its two faults at 01:34.
+The test top's release run caught both of its faults (``PASS  faults  2 of
+2 items passed``): the seam delay failed the flat timing and the M3 line
+ends across the seam failed the strip DRC, as at release 1.1. It failed on
+parasitics and slack only, the ``tool:`` rows of ``signoff/pending``, which
+a release run does not take as open; the test top is not signed off, as at
+release 1.1, and its flat timing stands in for those rows and passes.
 
 7 Misses on the way
 ===================

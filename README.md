@@ -78,8 +78,9 @@ run R15"):
   checks passed, `levels` on the ECO slice's run among them, and is open only
   on the `tool:` rows of parasitics and slack (signoff/pending), which were
   tried again with signoff 1.6d and fail on the same cause as at release
-  1.1. Its flat timing stands in for them and passes. Its `--release` run
-  was still running at this commit.
+  1.1. Its flat timing stands in for them and passes. Its `--release` run,
+  which takes no pending list, ended `SIGNOFF FAIL` with 28 passed, both
+  planted faults caught, and failed on parasitics and slack only.
 - Every own check passes on release 1.1's rebuilt slice and on the ECO
   (Status), and `make signoff` ended with exit 0 after 2 hours 50
   minutes.
