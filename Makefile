@@ -146,17 +146,14 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/7_detail.odb $(STAMP_DIR)/picture
 $(eval $(call stage_stamp,$(STAMP_DIR)/picture,$(BUILD_DIR)/layout.png,scripts/layout_png.py,))
 
 # Continuous integration: bench with mutants and coverage, the flow through
-# global placement and stitching, the early sign-off runs of both levels, the
-# floorplan check, and the bench of release 1.2 on the patched sources
+# global placement and stitching, the early sign-off runs of both levels and
+# the floorplan check
 ci: $(BUILD_DIR)/5_spares.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 		--out build/signoff/ci_function -j $(NUM_THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_spares.odb -j $(NUM_THREADS)
 	$(MAKE) pair-ci-early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_spares.odb
-	$(MAKE) eco-src
-	signoff run signoff/cdeq_slice_eco.toml --only lock,design,bench \
-		--out build/signoff/ci_eco_function -j $(NUM_THREADS)
 
 # Clock tree to GDS and hand-off views
 include flow/backend.mk
@@ -164,8 +161,6 @@ include flow/backend.mk
 # Test top and own checks
 include flow/pair/pair.mk
 include flow/checks.mk
-# Release 1.2: the SATURATION register as a metal-only ECO on release 1.1
-include eco/eco.mk
 
 # Own checks that sign-off does not make
 .PHONY: xprop scan-shift dbuf-reads own-checks own-check-faults signoff
@@ -192,33 +187,23 @@ own-check-faults: $(BUILD_DIR)/5_stitch.odb
 	! scripts/dbuf_reads.sh --fault
 	$(MAKE) own-check-faults-more
 
-# Full rebuild of release 1.1 to GDS, the release 1.2 ECO on its routed
-# database with the patched sources and their reference netlist, the test
-# top built from release 1.2's hand-off folder, then
-# sign-off and own checks at each. Every step runs even after a miss, and the
-# target fails at the end if any did. Each step has a line of its own because
-# make -n runs every line that calls $(MAKE), which would otherwise start the
-# slice's sign-off.
+# Full rebuild of both levels to GDS, then sign-off and own checks at each.
+# The test top is built from the slice's hand-off folder. Every step runs even
+# after a miss, and the target fails at the end if any did. Each step has a
+# line of its own because make -n runs every line that calls $(MAKE), which
+# would otherwise start the slice's sign-off.
 SIGNOFF_DIR    ?= build/signoff
 SIGNOFF_MISSES  = $(SIGNOFF_DIR)/make_signoff.misses
-PAIR_ECO_DIR   ?= build/cdeq_pair_eco
 signoff: $(HANDOFF_DIR)/MANIFEST
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/slice_full \
 		-j $(NUM_THREADS) || echo slice-signoff >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-synth eco-handoff || echo eco >> $(SIGNOFF_MISSES)
-	signoff run signoff/cdeq_slice_eco.toml -D build=$(ECO_DIR) -D base=$(BUILD_DIR) \
-		--out $(SIGNOFF_DIR)/slice_eco_full -j $(NUM_THREADS) || echo eco-signoff >> $(SIGNOFF_MISSES)
-	$(MAKE) pair-gds pair-picture PAIR_SLICE=$(ECO_HANDOFF) PAIR_BUILD_DIR=$(PAIR_ECO_DIR) \
-		|| echo pair-gds >> $(SIGNOFF_MISSES)
-	signoff run signoff/cdeq_pair_eco.toml -D build=$(PAIR_ECO_DIR) -D slice=$(ECO_HANDOFF) \
-		-D slice_run=$(SIGNOFF_DIR)/slice_eco_full --out $(SIGNOFF_DIR)/pair_eco_full -j $(NUM_THREADS) \
+	$(MAKE) pair-gds pair-picture PAIR_SLICE=$(HANDOFF_DIR) || echo pair-gds >> $(SIGNOFF_MISSES)
+	$(MAKE) pair-signoff PAIR_SLICE=$(HANDOFF_DIR) PAIR_SIGNOFF=$(SIGNOFF_DIR)/pair_full \
 		|| echo pair-signoff >> $(SIGNOFF_MISSES)
-	$(MAKE) -k own-checks CHECK_DB=$(BUILD_DIR)/10_eco.odb || echo own-checks >> $(SIGNOFF_MISSES)
-	$(MAKE) -k eco-checks eco-prove || echo eco-checks >> $(SIGNOFF_MISSES)
-	$(MAKE) -k pair-flat-timing seam-drc PAIR_BUILD_DIR=$(PAIR_ECO_DIR) PAIR_SLICE=$(ECO_HANDOFF) \
-		|| echo pair-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) -k own-checks pair-flat-timing seam-drc CHECK_DB=$(BUILD_DIR)/10_eco.odb \
+		PAIR_BUILD_DIR=build/cdeq_pair PAIR_SLICE=$(HANDOFF_DIR) || echo own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: missed in" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 
 clean-layout:

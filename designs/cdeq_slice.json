@@ -17,7 +17,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload", "+test=regen", "+test=correlator", "+test=chain_roles",
-      "+test=tokens", "+test=commit", "+test=launch", "+test=regport",
+      "+test=tokens", "+test=commit", "+test=launch", "+test=regport+saturation",
       "+test=reset_reg", "+test=reset_compute", "+test=stale",
       "+test=delay_change"
     ]

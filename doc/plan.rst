@@ -355,7 +355,9 @@ North       curvature and commit copied,                 all outputs zero
 The southbound input on the north pins in cycle ``t`` appears on the south
 pins in cycle ``t + 3``, and the northbound input on the south pins in cycle
 ``t`` appears on the north pins in cycle ``t + 3``. The contribution is that
-of the window which the wave closed (section 5.4).
+of the window which the wave closed (section 5.4). From release 1.2, a
+southbound sum that is clamped sets ``SATURATION.sum`` (interface
+specification, section 6) on the edge that registers it.
 
 6.2 Roles
 ---------
@@ -392,7 +394,8 @@ count, which saturates at 65,535. Applying a token does the following:
    commit number differs from ``last_commit``, the pending bulk and base are
    copied to the live registers and ``last_commit`` takes the token's number.
 #. A regeneration starts towards ``sat32(bulk_live + residual_live)``, with
-   the values after step 2.
+   the values after step 2. From release 1.2, a clamped target sets
+   ``SATURATION.target`` on the edge that registers it.
 #. The countdown expires in cycle ``t + n``, and the swap follows as in
    section 4.6.
 
@@ -419,6 +422,12 @@ hop in the same cycle goes into the cleared integrator. The gain ``g`` is 0 to
 63, and a new gain is used from the next update. One update period is 64
 blocks (4,096 cycles for contiguous blocks), and 64 sums of at most 2^31 fit
 the integrator.
+
+From release 1.2, a residual that is clamped sets ``SATURATION.residual`` on
+the edge that registers it. Updates start only at a block start in the end
+role, so the bit is set only by them. The residual is registered two cycles
+after the block start, and an update that has started when ``ROLE.end`` is
+cleared completes and can still set the bit.
 
 6.5 Token pacing
 ----------------

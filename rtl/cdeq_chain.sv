@@ -53,7 +53,11 @@ module cdeq_chain (
   output logic [31:0] bulk_live,
   output logic [4:0]  base_live,
   output logic [3:0]  last_commit,
-  output logic [15:0] dropped
+  output logic [15:0] dropped,
+
+  // Clamp flags
+  output logic        sum_clamped,
+  output logic        target_clamped
 );
 
   localparam logic [10:0] LAUNCH_COUNT = 11'd1023;
@@ -107,6 +111,7 @@ module cdeq_chain (
   // Saturating add of the closed window
   assign sum_wide = {wave_sum[31], wave_sum} + {contribution[31], contribution};
   assign sum_next = (sum_wide[32] == sum_wide[31]) ? sum_wide[31:0] : (sum_wide[32] ? 32'h8000_0000 : 32'h7fff_ffff);
+  assign sum_clamped = wave & (sum_wide[32] != sum_wide[31]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,6 +204,7 @@ module cdeq_chain (
   // Regeneration target
   assign target_wide = {bulk_select[31], bulk_select} + {token_curv[31], token_curv};
   assign apply_target = (target_wide[32] == target_wide[31]) ? target_wide[31:0] : (target_wide[32] ? 32'h8000_0000 : 32'h7fff_ffff);
+  assign target_clamped = apply & (target_wide[32] != target_wide[31]);
 
   // Live registers
   always_ff @(posedge clk) begin

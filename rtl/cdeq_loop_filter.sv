@@ -24,7 +24,10 @@ module cdeq_loop_filter (
   output logic        launch_valid,
   output logic [31:0] launch_curv,
   output logic [3:0]  launch_commit,
-  output logic        commit_busy
+  output logic        commit_busy,
+
+  // Clamp flag
+  output logic        residual_clamped
 );
 
   localparam logic [11:0] RESET_WAIT = 12'd2110;
@@ -137,6 +140,7 @@ module cdeq_loop_filter (
 
   // Saturating residual
   assign residual_wide = {shifted[39], shifted} + {{9{residual[31]}}, residual};
+  assign residual_clamped = update_shifted & (residual_wide[40:31] != {10{residual_wide[40]}});
 
   always_ff @(posedge clk) begin
     if (rst) begin

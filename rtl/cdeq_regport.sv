@@ -41,7 +41,12 @@ module cdeq_regport (
   input  logic [31:0] residual_live,
   input  logic [15:0] dropped,
   input  logic [31:0] curv_active,
-  input  logic [31:0] bulk_live
+  input  logic [31:0] bulk_live,
+
+  // Clamp flags
+  input  logic        sum_clamped,
+  input  logic        target_clamped,
+  input  logic        residual_clamped
 );
 
   logic        request;
@@ -58,6 +63,9 @@ module cdeq_regport (
   logic        write;
   logic [31:0] status;
   logic [31:0] selected;
+  logic [2:0]  saturation;
+  logic [2:0]  saturation_set;
+  logic [2:0]  saturation_clear;
 
   // ==========================================================================
   // Register-port domain
@@ -166,6 +174,20 @@ module cdeq_regport (
     end
   end
 
+  // Saturation flags
+  // A flag set and cleared in one cycle stays set, so no clamp is lost to a
+  // clear that software issued before reading the register.
+  assign saturation_set = {residual_clamped, target_clamped, sum_clamped};
+  assign saturation_clear = (write & (hold_addr == 4'd13)) ? hold_wdata[2:0] : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturation <= '0;
+    end else begin
+      saturation <= saturation_set | (saturation & ~saturation_clear);
+    end
+  end
+
   // Read multiplexer
   assign status = {16'd0, last_commit, commit_busy, delay_range, bank_valid, crossfading, armed, regenerating, xfade_step, active_bank};
 
@@ -182,6 +204,7 @@ module cdeq_regport (
       4'd10: selected = {16'd0, dropped};
       4'd11: selected = curv_active;
       4'd12: selected = bulk_live;
+      4'd13: selected = {29'd0, saturation};
       default: selected = '0;
     endcase
   end

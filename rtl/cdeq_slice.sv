@@ -101,6 +101,9 @@ module cdeq_slice #(
   logic [4:0]  base_live;
   logic [3:0]  last_commit;
   logic [15:0] dropped;
+  logic        sum_clamped;
+  logic        target_clamped;
+  logic        residual_clamped;
 
   logic             buffer_write_enable;
   logic [8:0]       buffer_write_address;
@@ -179,7 +182,10 @@ module cdeq_slice #(
     .residual_live   (residual_live),
     .dropped         (dropped),
     .curv_active     (curv_active),
-    .bulk_live       (bulk_live)
+    .bulk_live        (bulk_live),
+    .sum_clamped      (sum_clamped),
+    .target_clamped   (target_clamped),
+    .residual_clamped (residual_clamped)
   );
 
   // ==========================================================================
@@ -290,7 +296,9 @@ module cdeq_slice #(
     .bulk_live          (bulk_live),
     .base_live          (base_live),
     .last_commit        (last_commit),
-    .dropped            (dropped)
+    .dropped            (dropped),
+    .sum_clamped        (sum_clamped),
+    .target_clamped     (target_clamped)
   );
 
   cdeq_loop_filter u_loop_filter (
@@ -307,7 +315,8 @@ module cdeq_slice #(
     .launch_valid   (launch_valid),
     .launch_curv    (launch_curv),
     .launch_commit  (launch_commit),
-    .commit_busy    (commit_busy)
+    .commit_busy      (commit_busy),
+    .residual_clamped (residual_clamped)
   );
 
   // Scan outputs until insertion
