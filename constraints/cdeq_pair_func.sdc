@@ -3,10 +3,21 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# The grade's file (cdeq_grade_1000.sdc or cdeq_grade_1100.sdc), read ahead of
+# this one, sets the compute period in ps. Budgets below are shares of it.
+if {![info exists ::cdeq_period]} {
+  error "no speed grade: read a cdeq_grade_*.sdc ahead of this file"
+}
+set period $::cdeq_period
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk     -period 1000 [get_ports clk]
+create_clock -name clk     -period $period [get_ports clk]
 create_clock -name clk_reg -period 4000 [get_ports clk_reg]
 
 set_clock_uncertainty -setup  30 [get_clocks clk]
@@ -61,23 +72,23 @@ set clk_outside     [at_mean_arrival clk]
 set clk_reg_outside [at_mean_arrival clk_reg]
 
 # FFT bins in
-set_input_delay  {*}$clk_outside -max 450 [get_ports {fft_u*_valid fft_u*_sop fft_u*_data*}]
+set_input_delay  {*}$clk_outside -max [expr {0.45 * $period}] [get_ports {fft_u*_valid fft_u*_sop fft_u*_data*}]
 set_input_delay  {*}$clk_outside -min   0 [get_ports {fft_u*_valid fft_u*_sop fft_u*_data*}]
 
 # Error bins in
-set_input_delay  {*}$clk_outside -max 550 [get_ports {err_u*_valid err_u*_data*}]
+set_input_delay  {*}$clk_outside -max [expr {0.55 * $period}] [get_ports {err_u*_valid err_u*_data*}]
 set_input_delay  {*}$clk_outside -min   0 [get_ports {err_u*_valid err_u*_data*}]
 
 # IFFT bins out
-set_output_delay {*}$clk_outside -max 450 [get_ports {ifft_u*_valid ifft_u*_sop ifft_u*_data*}]
+set_output_delay {*}$clk_outside -max [expr {0.45 * $period}] [get_ports {ifft_u*_valid ifft_u*_sop ifft_u*_data*}]
 set_output_delay {*}$clk_outside -min   0 [get_ports {ifft_u*_valid ifft_u*_sop ifft_u*_data*}]
 
 # Chain, north of u_north and south of u_south
 set chain_inputs  [get_ports {chain_n_sum* chain_s_curv* chain_s_count* chain_s_commit*}]
 set chain_outputs [get_ports {chain_s_sum* chain_n_curv* chain_n_count* chain_n_commit*}]
-set_input_delay  {*}$clk_outside -max 500 $chain_inputs
+set_input_delay  {*}$clk_outside -max [expr {0.50 * $period}] $chain_inputs
 set_input_delay  {*}$clk_outside -min   0 $chain_inputs
-set_output_delay {*}$clk_outside -max 500 $chain_outputs
+set_output_delay {*}$clk_outside -max [expr {0.50 * $period}] $chain_outputs
 set_output_delay {*}$clk_outside -min   0 $chain_outputs
 
 # Register ports on clk_reg
@@ -94,9 +105,9 @@ set clk_scan_in  [get_ports {scan_u*_in[0] scan_u*_in[1] scan_u*_in[2] scan_u*_i
 set clk_scan_out [get_ports {scan_u*_out[0] scan_u*_out[1] scan_u*_out[2] scan_u*_out[3] scan_u*_out[4] scan_u*_out[5] scan_u*_out[6]}]
 set reg_scan_in  [get_ports {scan_u*_in[7]}]
 set reg_scan_out [get_ports {scan_u*_out[7]}]
-set_input_delay  {*}$clk_outside     -max  500 $clk_scan_in
+set_input_delay  {*}$clk_outside     -max [expr {0.50 * $period}] $clk_scan_in
 set_input_delay  {*}$clk_outside     -min    0 $clk_scan_in
-set_output_delay {*}$clk_outside     -max  500 $clk_scan_out
+set_output_delay {*}$clk_outside     -max [expr {0.50 * $period}] $clk_scan_out
 set_output_delay {*}$clk_outside     -min    0 $clk_scan_out
 set_input_delay  {*}$clk_reg_outside -max 2000 $reg_scan_in
 set_input_delay  {*}$clk_reg_outside -min    0 $reg_scan_in
@@ -112,7 +123,7 @@ set_output_delay {*}$clk_reg_outside -min    0 $reg_scan_out
 # hold check. The zero input delay only names the clock of each pin.
 set_input_delay {*}$clk_outside     0 [get_ports {rst_u0_n rst_u1_n}]
 set_input_delay {*}$clk_reg_outside 0 [get_ports {rst_reg_u0_n rst_reg_u1_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1_n}]
 set_false_path -hold -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1_n}]
 
 # -----------------------------------------------------------------------------
@@ -124,8 +135,8 @@ set_false_path -hold -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1
 # a synchronizer's first stage or on a word held stable until a synchronized
 # handshake samples it, so it is bounded to one clk period without hold checks.
 if {[info exists ::pair_flat] && $::pair_flat} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
   set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 }

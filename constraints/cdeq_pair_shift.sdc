@@ -3,6 +3,17 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# The grade's file (cdeq_grade_1000.sdc or cdeq_grade_1100.sdc), read ahead of
+# this one, sets the compute period in ps. Budgets below are shares of it.
+if {![info exists ::cdeq_period]} {
+  error "no speed grade: read a cdeq_grade_*.sdc ahead of this file"
+}
+set period $::cdeq_period
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
@@ -103,7 +114,7 @@ set_output_delay {*}$clk_reg_outside -min    0 $reg_scan_out
 # timed.
 set_input_delay -clock clk     0 [get_ports {rst_u0_n rst_u1_n}]
 set_input_delay -clock clk_reg 0 [get_ports {rst_reg_u0_n rst_reg_u1_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1_n}]
 set_false_path -hold -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1_n}]
 
 # -----------------------------------------------------------------------------
@@ -115,8 +126,8 @@ set_false_path -hold -from [get_ports {rst_u0_n rst_u1_n rst_reg_u0_n rst_reg_u1
 # these bounds apply only when both netlists are read flat, where the paths
 # end on synchronizers or held words as in operation.
 if {[info exists ::pair_flat] && $::pair_flat} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
   set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 }

@@ -3,6 +3,17 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# The grade's file (cdeq_grade_1000.sdc or cdeq_grade_1100.sdc), read ahead of
+# this one, sets the compute period in ps. Budgets below are shares of it.
+if {![info exists ::cdeq_period]} {
+  error "no speed grade: read a cdeq_grade_*.sdc ahead of this file"
+}
+set period $::cdeq_period
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
@@ -96,7 +107,7 @@ set_output_delay {*}$clk_reg_outside -min    0 [get_ports {scan_out[7]}]
 # arrival, which would add the clock tree of whichever level is timed.
 set_input_delay -clock clk     0 [get_ports rst_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # -----------------------------------------------------------------------------
@@ -106,7 +117,7 @@ set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 # The tester runs clk and clk_reg without a fixed phase, and no chain mixes
 # them. Paths between them end on synchronizers or held words as in operation,
 # so they keep the functional bound without hold checks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -31,7 +31,7 @@ reset is low, because the resets act on clock edges.
 ==============  =====  ===  =======  ====  ===================================
 Port            Width  Dir  Clock    Edge  Meaning
 ==============  =====  ===  =======  ====  ===================================
-``clk``         1      in   none     west  compute clock, 1.0 GHz
+``clk``         1      in   none     west  compute clock, 1.0 or 1.1 GHz
 ``rst_n``       1      in   async    west  compute reset, active low
 ``clk_reg``     1      in   none     west  register clock, 250 MHz,
                                            asynchronous to ``clk``
@@ -277,18 +277,18 @@ and a write clears each bit written as 1 and leaves the others.
 
 A written value is used at the point given below.
 
-=============  ===============================================================
-Register       Used from
-=============  ===============================================================
-``BULK``       the next token that copies the pending registers
-``BASE``       the next token that copies the pending registers
-``GAIN``       the next update of the loop filter
-``DELAY``      the next window that opens
-``ROLE``       the cycle after the access
-``CONTROL``    the cycle after the access, for tokens received from then on
-``COMMAND``    at once, see section 8.4
-``SATURATION`` the cycle after the access, see section 8.11
-=============  ===============================================================
+==============  ===============================================================
+Register        Used from
+==============  ===============================================================
+``BULK``        the next token that copies the pending registers
+``BASE``        the next token that copies the pending registers
+``GAIN``        the next update of the loop filter
+``DELAY``       the next window that opens
+``ROLE``        the cycle after the access
+``CONTROL``     the cycle after the access, for tokens received from then on
+``COMMAND``     at once, see section 8.4
+``SATURATION``  the cycle after the access, see section 8.11
+==============  ===============================================================
 
 7 Software sequences
 ====================
@@ -463,9 +463,9 @@ Pin             Enters reset                             Leaves reset
 
 Here ``e`` and ``f`` are the first ``clk`` edges that sample ``rst_n`` low and
 high, and ``g`` and ``h`` the first ``clk_reg`` edges that sample the pin low
-and high. ``e + 18`` is at least 17 ns after ``rst_n`` falls and ``g + 2`` at
-most 12 ns after, so ``reg_ack`` is always low before any compute register
-changes.
+and high. ``e + 18`` is at least 17 ``clk`` periods after ``rst_n`` falls
+(17 ns at 1.0 GHz, 15.4 ns at 1.1 GHz) and ``g + 2`` at most 12 ns after, so
+``reg_ack`` is always low before any compute register changes.
 
 9.2 Compute reset alone
 -----------------------

@@ -275,11 +275,11 @@ with_channel_open {
 
 # Constraints after the tree
 # The port budgets now count from the mean register clock arrival.
-# Scan enable and test mode stay free, as in placement repair, so that shift
-# paths get hold repair too.
+# Scan enable stays free, as in placement repair, so that shift paths get
+# hold repair too.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage 8_cts_tree
 

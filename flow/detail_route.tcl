@@ -8,7 +8,7 @@ source $flow_dir/backend_common.tcl
 read_db $build_dir/9_groute.odb
 set ::clock_tree_built 1
 read_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 
 # Detailed route
 set drc_report $build_dir/10_droute_drc.rpt

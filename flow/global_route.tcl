@@ -8,7 +8,7 @@ source $flow_dir/backend_common.tcl
 read_db $build_dir/8_cts.odb
 set ::clock_tree_built 1
 read_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -7,10 +7,12 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $build_dir/5_spares.odb
 read_constraints
 
-# Scan enable and test mode stay free here. Under the mode's case analysis
-# the resizer leaves their nets unbuffered, and scan_en alone drives every
-# scan flop.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Scan enable stays free here. Under the mode's case analysis the resizer
+# leaves its net unbuffered, and it alone drives every scan flop. Test mode
+# stays at 0: it opens only the reset bypass, whose shift-mode bound leaves
+# hundreds of ps, and freed it times that bypass against the functional
+# reset bound, which steers repair to paths that sign-off never times.
+unset_case_analysis [get_ports scan_en]
 
 # Tie cells
 # Synthesis leaves one tie cell of each kind for the whole design, so each

@@ -94,22 +94,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr index
 }
 
-# A chain never ends on a synchronizer's first stage, whose output must feed
-# its second stage alone
+# Chain ends
+# The flop nearest its scan_out pin ends each chain, so that the functional
+# path from the last flop to the pin, budgeted at half the clock period, is
+# short. Left at the end of its band, it ran across the core, which at the
+# test top cost up to 46 ps at 908 ps. A chain never ends on a synchronizer's
+# first stage, whose output must feed its second stage alone.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members $chains($chain)
-  set end [expr {[llength $members] - 1}]
-  for {set spot $end} {$spot >= 0} {incr spot -1} {
-    if {![string match *first_stage* [[lindex $members $spot] getName]]} break
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  for {set spot 0} {$spot < [llength $members]} {incr spot} {
+    set inst [lindex $members $spot]
+    if {[string match *first_stage* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $spot
+      set best_distance $distance
+    }
   }
-  if {$spot < 0} {
+  if {$best < 0} {
     error "scan_stitch: chain $chain holds only synchronizer first stages"
   }
-  if {$spot != $end} {
-    set moved   [lindex $members $spot]
-    set members [concat [lreplace $members $spot $spot] [list $moved]]
-  }
-  set chains($chain) $members
+  set moved   [lindex $members $best]
+  set chains($chain) [concat [lreplace $members $best $best] [list $moved]]
 }
 
 # -----------------------------------------------------------------------------

@@ -116,7 +116,9 @@ opt
 # Logic mapping
 # -----------------------------------------------------------------------------
 
-# One clk period as the delay target, and four buffer inputs as the load
+# One clk period of the grade as the delay target, and four buffer inputs as
+# the load
+source $::env(GRADE_SDC)
 setundef -zero
 set constraints $build/abc.constr
 set handle [open $constraints w]
@@ -129,7 +131,7 @@ foreach lib $cell_libs {
   lappend lib_args -liberty $lib
 }
 abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
-  {*}$lib_args {*}$dont_use -constr $constraints -D 1000
+  {*}$lib_args {*}$dont_use -constr $constraints -D $::cdeq_period
 
 splitnets
 opt_clean -purge
