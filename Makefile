@@ -9,6 +9,12 @@ CORNERS     ?= SS
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= python3
 
+# The one layout is closed at the 1.1 GHz grade's period and signed off at
+# both grades. GRADE picks the grade of the sign-off runs and own checks only,
+# so that a check at 1.0 GHz never rebuilds the layout.
+LAYOUT_GRADE_SDC = constraints/cdeq_grade_1100.sdc
+GRADE        ?= 1100
+GRADE_SDC     = constraints/cdeq_grade_$(GRADE).sdc
 SDC_FUNC     ?= constraints/$(DESIGN)_func.sdc
 SCAN_REPLACE ?= flow/scan_replace.tcl
 SCAN_STITCH  ?= flow/scan_stitch.tcl
@@ -16,10 +22,10 @@ SYNTH_SCRIPT ?= flow/synth.tcl
 RTL_FILES    ?= $(wildcard rtl/*.sv)
 DESIGN_JSON  ?= designs/$(DESIGN).json
 
-export DESIGN BUILD_DIR CORNERS FLOW_HOME SDC_FUNC SCAN_REPLACE SCAN_STITCH
+export DESIGN BUILD_DIR CORNERS FLOW_HOME GRADE_SDC SDC_FUNC SCAN_REPLACE SCAN_STITCH
 
-OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
-COMMON   = flow/common.tcl $(SDC_FUNC)
+OPENROAD = GRADE_SDC=$(LAYOUT_GRADE_SDC) openroad -exit -no_init -threads $(NUM_THREADS)
+COMMON   = flow/common.tcl $(LAYOUT_GRADE_SDC) $(SDC_FUNC)
 
 .PHONY: synth floorplan scan place stitch spares repair detail report congestion check-floorplan \
 	picture ci clean-layout FORCE
@@ -73,16 +79,16 @@ detail:    $(BUILD_DIR)/7_detail.odb
 # Synthesis
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(BUILD_DIR)
-	yosys -c $(SYNTH_SCRIPT) -l $(BUILD_DIR)/1_synth.log
+	GRADE_SDC=$(LAYOUT_GRADE_SDC) yosys -c $(SYNTH_SCRIPT) -l $(BUILD_DIR)/1_synth.log
 $(eval $(call stage_stamp,$(STAMP_DIR)/synth,$(BUILD_DIR)/1_synth.v,\
-	$(SYNTH_SCRIPT) $(RTL_FILES) $(DESIGN_JSON),DESIGN FLOW_HOME SYNTH_KEEP_UNITS))
+	$(SYNTH_SCRIPT) $(LAYOUT_GRADE_SDC) $(RTL_FILES) $(DESIGN_JSON),DESIGN FLOW_HOME SYNTH_KEEP_UNITS))
 
 # Floorplan, macros, pins, taps and grid
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMP_DIR)/floorplan
 	$(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl
 $(eval $(call stage_stamp,$(STAMP_DIR)/floorplan,$(BUILD_DIR)/2_floorplan.odb,\
 	$(COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/keepouts.tcl flow/pdn.tcl,\
-	$(SLICE_SETTINGS) CELL_AREA))
+	$(SLICE_SETTINGS)))
 
 # Scan flop replacement
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb $(STAMP_DIR)/scan
@@ -145,15 +151,29 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/7_detail.odb $(STAMP_DIR)/picture
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD_DIR)/7_detail.odb $@
 $(eval $(call stage_stamp,$(STAMP_DIR)/picture,$(BUILD_DIR)/layout.png,scripts/layout_png.py,))
 
-# Continuous integration: bench with mutants and coverage, the flow through
-# global placement and stitching, the early sign-off runs of both levels and
-# the floorplan check
+# Sign-off runs and the arguments of one grade for a nested make. GRADE_SDC
+# is given as well as GRADE, because this make exports its own GRADE_SDC,
+# which a nested make would keep over GRADE alone.
+SIGNOFF_DIR ?= build/signoff
+grade_args   = GRADE=$(1) GRADE_SDC=constraints/cdeq_grade_$(1).sdc
+
+# Continuous integration at the 1.1 GHz grade: bench with mutants and
+# coverage, the flow through global placement, stitching and spares, the
+# early sign-off runs of both grades at both levels and the floorplan check
 ci: $(BUILD_DIR)/5_spares.odb
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
-		--out build/signoff/ci_function -j $(NUM_THREADS)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_spares.odb -j $(NUM_THREADS)
+	signoff run signoff/cdeq_slice_1100.toml --only lock,design,bench,mutants,coverage \
+		--out $(SIGNOFF_DIR)/ci_function -j $(NUM_THREADS)
+	signoff run signoff/cdeq_slice_1100.toml --early $(BUILD_DIR)/5_spares.odb -D build=$(BUILD_DIR) \
+		--out $(SIGNOFF_DIR)/ci_slice_1100_early -j $(NUM_THREADS)
+	signoff run signoff/cdeq_slice.toml --early $(BUILD_DIR)/5_spares.odb -D build=$(BUILD_DIR) \
+		--out $(SIGNOFF_DIR)/ci_slice_early -j $(NUM_THREADS)
 	$(MAKE) pair-ci-early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_spares.odb
+
+# make signoff builds release 2.0
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+RELEASE ?= 2.0
+endif
 
 # Clock tree to GDS and hand-off views
 include flow/backend.mk
@@ -162,8 +182,11 @@ include flow/backend.mk
 include flow/pair/pair.mk
 include flow/checks.mk
 
+# Proof of equal function against the base release, once its fragment exists
+-include flow/prove.mk
+
 # Own checks that sign-off does not make
-.PHONY: xprop scan-shift dbuf-reads own-checks own-check-faults signoff
+.PHONY: xprop scan-shift dbuf-reads grade-checks own-checks own-check-faults signoff
 SCAN_DB ?= $(BUILD_DIR)/final.odb
 
 xprop:
@@ -176,8 +199,10 @@ scan-shift: $(SCAN_DB)
 dbuf-reads:
 	scripts/dbuf_reads.sh
 
-own-checks: xprop scan-shift dbuf-reads check-floorplan check-views check-slvt check-insertion \
-	check-spares check-handoff-sdc
+# The checks whose result depends on the grade, run at GRADE
+grade-checks: check-views check-insertion check-handoff-sdc
+
+own-checks: xprop scan-shift dbuf-reads check-floorplan check-slvt check-spares grade-checks
 
 # Each own check must fail on a planted fault
 own-check-faults: $(BUILD_DIR)/5_stitch.odb
@@ -187,23 +212,49 @@ own-check-faults: $(BUILD_DIR)/5_stitch.odb
 	! scripts/dbuf_reads.sh --fault
 	$(MAKE) own-check-faults-more
 
-# Full rebuild of both levels to GDS, then sign-off and own checks at each.
-# The test top is built from the slice's hand-off folder. Every step runs even
-# after a miss, and the target fails at the end if any did. Each step has a
-# line of its own because make -n runs every line that calls $(MAKE), which
-# would otherwise start the slice's sign-off.
-SIGNOFF_DIR    ?= build/signoff
-SIGNOFF_MISSES  = $(SIGNOFF_DIR)/make_signoff.misses
+# Release 2.0 from a clean checkout: the slice to its hand-off folder at the
+# 1.1 GHz grade, and that one layout signed off at both grades. The test top
+# is built once from the hand-off folder and signed off at both grades, each
+# configuration against its own grade's slice run. Then the own checks, those
+# where the grade matters at each grade, the flat timing of the test top at
+# both periods, its seam DRC and the proof of equal function.
+#
+# The two grades' sign-off runs go side by side on SIGNOFF_JOBS threads each,
+# and so do the own checks, with the seam DRC on three threads beside them.
+# Every step runs even after a miss, and the target fails at the end if any
+# did. Lines that start sign-off hold no $(MAKE), since make -n runs every
+# line that does. The runs record their figures (SIGNOFF_RECORD), because
+# the release's figures are new at every level.
+SIGNOFF_MISSES = $(SIGNOFF_DIR)/make_signoff.misses
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_RECORD ?= --record
+
+slice_run = signoff run signoff/$(1).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/$(2) \
+	-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_DIR)/$(2).log 2>&1 || echo $(2) >> $(SIGNOFF_MISSES)
+pair_run  = signoff run signoff/$(1).toml -D build=$(PAIR_BUILD_DIR) -D slice=$(HANDOFF_DIR) \
+	-D slice_run=$(SIGNOFF_DIR)/$(2) --out $(SIGNOFF_DIR)/$(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	> $(SIGNOFF_DIR)/$(3).log 2>&1 || echo $(3) >> $(SIGNOFF_MISSES)
+
 signoff: $(HANDOFF_DIR)/MANIFEST
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/slice_full \
-		-j $(NUM_THREADS) || echo slice-signoff >> $(SIGNOFF_MISSES)
 	$(MAKE) pair-gds pair-picture PAIR_SLICE=$(HANDOFF_DIR) || echo pair-gds >> $(SIGNOFF_MISSES)
-	$(MAKE) pair-signoff PAIR_SLICE=$(HANDOFF_DIR) PAIR_SIGNOFF=$(SIGNOFF_DIR)/pair_full \
-		|| echo pair-signoff >> $(SIGNOFF_MISSES)
-	$(MAKE) -k own-checks pair-flat-timing seam-drc CHECK_DB=$(BUILD_DIR)/10_eco.odb \
-		PAIR_BUILD_DIR=build/cdeq_pair PAIR_SLICE=$(HANDOFF_DIR) || echo own-checks >> $(SIGNOFF_MISSES)
+	{ $(call slice_run,cdeq_slice_1100,slice_1100_full); } & \
+	{ $(call slice_run,cdeq_slice,slice_full); } & \
+	wait; tail -n 2 $(SIGNOFF_DIR)/slice_1100_full.log $(SIGNOFF_DIR)/slice_full.log
+	{ $(call pair_run,cdeq_pair_1100,slice_1100_full,pair_1100_full); } & \
+	{ $(call pair_run,cdeq_pair,slice_full,pair_full); } & \
+	wait; tail -n 2 $(SIGNOFF_DIR)/pair_1100_full.log $(SIGNOFF_DIR)/pair_full.log
+	{ $(MAKE) -k own-checks pair-flat-timing $(call grade_args,1100) CHECK_DB=$(BUILD_DIR)/10_eco.odb \
+		PAIR_SLICE=$(HANDOFF_DIR) > $(SIGNOFF_DIR)/own_checks_1100.log 2>&1 \
+		|| echo own-checks-1100 >> $(SIGNOFF_MISSES); } & \
+	{ $(MAKE) -k grade-checks pair-flat-timing prove-equal $(call grade_args,1000) NUM_THREADS=4 \
+		PAIR_SLICE=$(HANDOFF_DIR) > $(SIGNOFF_DIR)/own_checks_1000.log 2>&1 \
+		|| echo own-checks-1000 >> $(SIGNOFF_MISSES); } & \
+	{ $(MAKE) seam-drc NUM_THREADS=3 > $(SIGNOFF_DIR)/seam_drc.log 2>&1 \
+		|| echo seam-drc >> $(SIGNOFF_MISSES); } & \
+	wait; grep -h "PASS\|FAIL" $(SIGNOFF_DIR)/own_checks_1100.log $(SIGNOFF_DIR)/own_checks_1000.log \
+		$(SIGNOFF_DIR)/seam_drc.log || true
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: missed in" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 
 clean-layout:

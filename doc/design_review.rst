@@ -11,13 +11,22 @@ Equalizer slice design review
 
 The plan was reviewed against the requirements before design work by
 reviewers who had no part in it, and a second review of the plan later added
-six cases. Each case was worked through the plan step by step. Every finding below
-is fixed in the Equalizer slice specification (sections given as "spec") or
-the Equalizer slice interface ("interface"). A row is closed when the run
-that covers it passes. The release 1.2 change, the ``SATURATION`` register
+six cases. Each case was worked through the plan step by step. Every finding
+of section 2 is fixed in the Equalizer slice specification (sections given as
+"spec") or the Equalizer slice interface ("interface"). A row is closed when
+the run that covers it passes. The release 1.2 change, the ``SATURATION`` register
 added to release 1.1 as a metal-only ECO, was reviewed the same way against
 the requirements and the change's plan (its RTL change, its specification
-text and its spare cell netlist). Its rows are T1 to T8.
+text and its spare cell netlist). Its rows are T1 to T8. The plan of the
+1.1 GHz grade, release 1.2's layout closed at 908 ps and signed off at
+1.0 GHz as well, with release 1.2's testbench held unchanged, was reviewed
+the same way against the requirements, the released specification, the
+grade's plan and its limits. Its rows are G1 to G5 (section 3), whose fixes
+are in the grade's limits, constraints, sign-off configurations and design
+files, in a proof against release 1.2 and in the README. The grade's change
+itself was then reviewed by one reviewer who had no part in its RTL and flow
+changes, given the requirements and the change's plan, with the trial build
+of run R17 at hand. Its rows are S1 to S6 (section 4).
 
 2 Findings
 ==========
@@ -283,8 +292,9 @@ The findings, their fixes and their coverage are listed below.
        OAI22 of each flag has its write input at 1. That holds its leg at 1
        whatever ``hold_wdata`` does, so no glitch reaches the flop. A write is
        performed at least two ``clk`` edges after the capture, which the
-       1 ns max delay between the clocks covers. The new paths fall under the
-       existing qualified crossing of the hold registers.
+       max delay of one compute period between the clocks covers. The new
+       paths fall under the existing qualified crossing of the hold
+       registers.
      - the clock-domain crossing check and the ECO timing run in the
        functional mode.
    * - T8
@@ -297,3 +307,156 @@ The findings, their fixes and their coverage are listed below.
        new lengths.
      - scan shift simulation through every chain of the ECO database with
        that list, and hold in the shift mode of the ECO timing run.
+
+3 Findings on the 1.1 GHz grade
+===============================
+
+The findings on the grade's plan, their fixes and their coverage are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The testbench reads the period as a plusarg and toggles ``clk`` every
+       half period at 1 ps precision. At 909 ps the half period of 454.5 ps
+       rounds to 455 ps, so the clock runs at 910 ps while the bench counts
+       cycles of 909 ps. A register access planned 18 ``clk_reg`` edges ahead
+       (72.2 ns, 79 cycles) drifts by 79 ps, and for 8 of 91 ``clk_reg``
+       phases the bench predicts cycle 80 where the access lands in 79, so
+       the register-port run fails on its own about 40% of the time.
+     - high
+     - The grade's period is 908 ps, a whole even number of picoseconds just
+       below the 909.09 ps of 1.1 GHz, in its limits, its constraints
+       (``cdeq_grade_1100.sdc``) and its design file (spec 9.2).
+     - ``signoff run --only lock,design,bench`` of ``cdeq_slice_1100`` in CI,
+       mutants and coverage included.
+   * - G2
+     - Sign-off's ``equiv`` and ``rtl`` compare the netlists with the new RTL
+       only, and the reference model accepts ``STATUS.regenerating``
+       within 1 to 3 and 512 to 644 cycles after a regeneration starts.
+       Registering the worst path's ``target`` one cycle later moves that bit
+       by a cycle, and the bench, ``equiv`` and ``rtl`` all pass.
+     - medium
+     - Every module changed for the grade is proven equal at its ports, cycle
+       for cycle from reset, to the module of release 1.2, with the SRAM
+       wrappers as black boxes. An undecided proof fails, and a change that
+       cannot be proven is not made.
+     - the proof of each changed module against release 1.2, seen to fail
+       once on an output delayed by a cycle.
+   * - G3
+     - Both slice runs share one GDS, and ``levels`` takes the newest full
+       report of that GDS. ``cdeq_pair_1100`` run after ``cdeq_slice`` reads
+       the 1.0 GHz pass even if ``cdeq_slice_1100`` failed.
+     - medium
+     - Each test-top configuration names its own grade's slice run as the
+       macro's ``report``.
+     - ``levels`` of ``cdeq_pair_1100`` and ``cdeq_pair`` in the release run.
+   * - G4
+     - If the slice ends its three attempts at 908 ps short of timing, at
+       -15 ps for example, the test top's flat timing at that period times
+       the same path and fails. ``make signoff`` then exits 1, and ``levels``
+       of ``cdeq_pair_1100`` is open on a row that is not a ``tool:`` row.
+     - medium
+     - If the grade is not met, the test top's flat timing at 908 ps is
+       listed in ``signoff/pending`` under a key of its own with its figure,
+       and ``cdeq_pair_1100`` is stated open with its slice.
+     - the pending list of the release run, if the grade is not met.
+   * - G5
+     - Sign-off's ``lock`` compares the project with the locked testbench
+       and limits of release 2.0, which commits fd3cc26, 3d75750 and b3fc809
+       do not have, so ``make signoff`` at those commits fails ``lock``.
+     - low
+     - The README rebuilds releases 1.2, 1.1 and 1.0 in a clone outside the
+       project's folder, where ``lock`` has nothing to compare.
+     - the README's rebuild instructions.
+
+A smaller point was fixed with them. The ``shift`` constraints bounded the
+clock crossings and the reset pins by a literal 1 ns, while the grade's limit
+on the longest ``set_max_delay``, 908 ps, holds in every mode. The bound of
+both modes is now one compute period, taken from the grade's constraints
+(spec 9.1), and sign-off of ``cdeq_slice_1100`` holds it to that limit in
+the ``shift`` mode.
+
+4 Findings on the grade's change
+================================
+
+The findings of the review of the change, their fixes and their coverage are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The flow freed ``test_mode`` as well as ``scan_en`` after reading the
+       functional constraints. That opened the reset bypass into the compute
+       reset tree and held it to the functional reset bound, counted from the
+       mean register arrival. At global route of run R17 the three worst
+       setup paths were ``rst_n`` into ``u_loop_filter.integrator`` at
+       -80.2 ps before repair, a path that sign-off never times in ``func``
+       and that leaves about +240 ps in ``shift``. Repair spent SLVT cells
+       on it, and the flow could not agree with sign-off.
+     - high
+     - The flow holds ``test_mode`` at 0 in every stage and frees
+       ``scan_en`` alone.
+     - run R18, whose global-route report has no ``rst_*`` path among its
+       worst and whose post-route figures agree with sign-off's.
+   * - S2
+     - Chains were cut from one serpentine over the whole core, so each
+       ``scan_out`` pin was fed from the end of its band, often across the
+       core. The test top's worst flat path at 1.0 GHz was ``scan_u0_out[0]``
+       at +9.8 ps, about -36 ps at 908 ps, while the slice alone passes.
+     - high
+     - Each chain ends on the flop nearest its ``scan_out`` pin, and no chain
+       ends on a synchronizer's first stage.
+     - the test top's flat timing in ``func`` at SS at 908 ps in the release
+       run, and the scan shift simulation through every chain.
+   * - S3
+     - The integration notes quoted the room for a turn route between array
+       columns as +466.4 ps of seam setup, measured at 1.0 GHz. At 908 ps the
+       room is about 92 ps less, so a turn planned to the old figure misses.
+     - medium
+     - The integration notes give the seam room at each grade from the
+       release's flat timing of the test top.
+     - the test top's flat timing at both periods in the release run.
+   * - S4
+     - Every layout stage hashed the grade file that ``GRADE`` names, so a
+       check started with ``GRADE=1000`` on a target with layout
+       prerequisites rebuilt the slice at 1,000 ps in the same build folder.
+     - medium
+     - The layout stages read the 1.1 GHz grade's file by a fixed name,
+       whatever ``GRADE`` is. ``GRADE`` selects only the sign-off runs and
+       the own checks.
+     - the release run, whose 1.0 GHz own checks run beside the 1.1 GHz
+       ones on the same build, and ``make -n own-checks GRADE=1000`` on it,
+       which lists no layout stage.
+   * - S5
+     - The test tops typed the slice's power as 74.5 mW (release 1.0) and
+       82.0 mW, so their drop checks ran on figures from another layout.
+     - low
+     - Each test-top configuration types the slice's sign-off power of its
+       own grade from the closing trial, run R18.
+     - the test tops' ``ir`` checks in the release run, with the slice runs'
+       power figures given beside them in the run record.
+   * - S6
+     - The interface specification stated that the compute reset takes
+       effect at least 17 ns after ``rst_n`` falls. At 908 ps that is
+       15.4 ns.
+     - low
+     - The figure is stated as 17 ``clk`` periods, 17 ns at 1.0 GHz and
+       15.4 ns at 1.1 GHz (interface, section 9.1).
+     - the testbench's ``test=reset_compute`` at 0.908 ns in the release
+       run.
+

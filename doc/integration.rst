@@ -10,15 +10,36 @@ Equalizer slice integration notes
 ========
 
 ``cdeq_slice`` is a hard macro of 198.72 x 99.36 um that equalizes 512 bins
-of one polarization at 1.0 GHz. The chip holds 64 copies in four columns of
-16, joined end to end into one chain. Partial sums travel south along the
-chain and tokens travel north. Within a column the copies abut north to south,
-so the chain joins at each seam without a wire. The function, floorplan and
+of one polarization at 1.1 GHz or 1.0 GHz. The chip holds 64 copies in four
+columns of 16, joined end to end into one chain. Partial sums travel south
+along the chain and tokens travel north. Within a column the copies abut north
+to south, so the chain joins at each seam without a wire. The function, floorplan and
 budgets are given in the Equalizer slice specification, and the ports and
 registers in the Equalizer slice interface.
 
-Measured figures come from run R14, release 1.1, which is ``make signoff``
-from a clean checkout. The checkout was cloned at commit bf09813 and brought
+One layout serves two speed grades, 1.1 GHz with ``clk`` at 908 ps and
+1.0 GHz with ``clk`` at 1,000 ps (Equalizer slice specification, section
+9.2). At its pins the macro is that of release 1.2 at both grades. The
+outline, the pins with their positions, layers, widths and order, the ports,
+the third of the M7 tracks left to the top, the M8 and M9 grid and the
+pairing of the chain pins are unchanged, so an array plan made for release
+1.2 takes the macro at either grade. The grades differ only in the
+constraints that the top applies. The hand-off files that the top takes for
+each grade are listed below (section 10).
+
+=======  ========  =======================================  =================================
+Grade    ``clk``   Constraints                              Liberty models
+=======  ========  =======================================  =================================
+1.1 GHz  908 ps    ``cdeq_slice_1100_<mode>_<corner>.sdc``  ``cdeq_slice_<corner>.lib``,
+                                                            ``cdeq_slice_<corner>_early.lib``
+1.0 GHz  1,000 ps  ``cdeq_slice_1000_<mode>_<corner>.sdc``  the same models
+=======  ========  =======================================  =================================
+
+The abstract, layout, netlist, parasitics and Liberty models are the same
+files at both grades (section 9).
+
+Measured figures come from run R14, release 1.1, at 1.0 GHz, which is
+``make signoff`` from a clean checkout. The checkout was cloned at commit bf09813 and brought
 forward to commit 1b6302a while the slice was in its ECO stage. The two
 commits differ only in documents and in the sign-off record, so every design
 and flow file is the same. R14 builds the slice and its hand-off folder, and
@@ -154,9 +175,11 @@ the west and east edges.
 The static drop allowed per rail is 2% of the supply. It is shared between
 the levels because their drops add, so the slice takes 1.0% from its M9 pins
 and the top keeps 1.0% from its bumps to those pins (Equalizer slice
-specification, section 12.5). The analysis assumes 5 mW for each
-``fakeram7_64x256`` and 3 mW for each ``fakeregfile_128x64``. The measured
-drops are given below.
+specification, section 12.5). The shares are the same at both grades. At
+1.0 GHz the analysis assumes 5.0 mW for each ``fakeram7_64x256`` and 3.0 mW
+for each ``fakeregfile_128x64``, and at 1.1 GHz 5.5 mW and 3.3 mW, since the
+SRAM power scales with the clock. The drops measured at 1.0 GHz are given
+below.
 
 =========================  ======  =====  =====  ================
 Level                      Share   VDD    VSS    Run
@@ -172,7 +195,7 @@ release 1.0, itself an estimate on the typical-only SRAM views. Its bumps are
 alternating along every row and the rows 24.3 um apart through each slice's
 centre. The slice's own sign-off reads 75.0 mW on run R14. A top that feeds a
 column must hold its own drop to the M9 pins within 1.0% with every slice
-drawing that power.
+drawing its power at the grade's clock.
 
 5 Clocks
 ========
@@ -180,8 +203,8 @@ drawing that power.
 5.1 Pins
 --------
 
-``clk`` (1.0 GHz) and ``clk_reg`` (250 MHz, asynchronous to ``clk``) enter on
-the west edge, ``clk`` at its middle, with the resets and test controls near
+``clk`` (908 ps at 1.1 GHz, 1,000 ps at 1.0 GHz) and ``clk_reg`` (250 MHz,
+asynchronous to ``clk``) enter on the west edge, ``clk`` at its middle, with the resets and test controls near
 them. These pins are listed below. Each is 0.024 um wide and 0.24 um deep on
 M4, and its capacitance is read from the views of run R14.
 
@@ -226,7 +249,7 @@ The ``clk`` tree has 4,785 register sinks and 6 SRAM sinks, and the
 116 spare flops of the 58 spare cell clusters (Equalizer slice specification,
 section 11.7), which count in the mean and the ranges like any other
 register. The latest arrival at SS is 326.0 ps against the specification's
-350 ps.
+350 ps, a limit that holds at both grades.
 
 The views carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, the same in the late and the
@@ -281,7 +304,8 @@ Pin            ``u_north``      ``u_south``
 =============  ===============  ===============
 
 The worst chain paths across its seam in the flat timing of both slices'
-netlists and parasitics are given below (run R14, ``make pair-flat-timing``).
+netlists and parasitics at 1.0 GHz are given below (run R14,
+``make pair-flat-timing``).
 
 =====================================  ===========  ==========
 Path                                   Setup, SS    Hold, FF
@@ -308,42 +332,58 @@ far more room.
 External delays count from the slice's mean register clock arrival
 (section 5.2). The constraints add a setup uncertainty of 30 ps on ``clk`` and
 100 ps on ``clk_reg``, a hold uncertainty of 8 ps, 5% OCV (10% on the SRAMs),
-a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output. The
-budgets of the ``func`` mode are also the sign-off limits of the slice. The
-external delays of both modes are listed below in ps, maximum and minimum.
+a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output. In
+``func`` the maximum external delay of a group on ``clk`` is a share of the
+``clk`` period, 45% for the FFT and IFFT bins, 55% for the error bins and 50%
+for the chain and scan pins. The register port and scan chain 7 have 2.0 ns
+of ``clk_reg``. In ``shift`` every group has 5,000 ps, half the tester
+period. The budgets of the ``func`` mode are also the sign-off limits of the
+slice at each grade. The external delays are listed below in ps, maximum and
+minimum.
 
-=============  ===============================  =======  =========  =========
-Group          Pins                             Clock    ``func``   ``shift``
-=============  ===============================  =======  =========  =========
-FFT in         ``fft_valid``, ``fft_sop``,      clk      450 / 0    5,000 / 0
+=============  ===============================  =======  ===========  ===========  =========
+Group          Pins                             Clock    ``func``,    ``func``,    ``shift``
+                                                         1.0 GHz      1.1 GHz
+=============  ===============================  =======  ===========  ===========  =========
+FFT in         ``fft_valid``, ``fft_sop``,      clk      450 / 0      408.6 / 0    5,000 / 0
                ``fft_data``
-Error in       ``err_valid``, ``err_data``      clk      550 / 0    5,000 / 0
-IFFT out       ``ifft_valid``, ``ifft_sop``,    clk      450 / 0    5,000 / 0
+Error in       ``err_valid``, ``err_data``      clk      550 / 0      499.4 / 0    5,000 / 0
+IFFT out       ``ifft_valid``, ``ifft_sop``,    clk      450 / 0      408.6 / 0    5,000 / 0
                ``ifft_data``
-Chain in       ``chain_n_sum*``,                clk      500 / 0    5,000 / 0
+Chain in       ``chain_n_sum*``,                clk      500 / 0      454 / 0      5,000 / 0
                ``chain_s_curv*``,
                ``chain_s_count*``,
                ``chain_s_commit*``
-Chain out      ``chain_s_sum*``,                clk      500 / 0    5,000 / 0
+Chain out      ``chain_s_sum*``,                clk      500 / 0      454 / 0      5,000 / 0
                ``chain_n_curv*``,
                ``chain_n_count*``,
                ``chain_n_commit*``
-Register port  ``reg_req``, ``reg_we``,         clk_reg  2,000 / 0  5,000 / 0
+Register port  ``reg_req``, ``reg_we``,         clk_reg  2,000 / 0    2,000 / 0    5,000 / 0
                ``reg_addr``, ``reg_wdata``,
                ``reg_ack``, ``reg_rdata``
-Scan 0 to 6    ``scan_in[6:0]``,                clk      500 / 0    5,000 / 0
+Scan 0 to 6    ``scan_in[6:0]``,                clk      500 / 0      454 / 0      5,000 / 0
                ``scan_out[6:0]``
-Scan 7         ``scan_in[7]``, ``scan_out[7]``  clk_reg  2,000 / 0  5,000 / 0
-=============  ===============================  =======  =========  =========
+Scan 7         ``scan_in[7]``, ``scan_out[7]``  clk_reg  2,000 / 0    2,000 / 0    5,000 / 0
+=============  ===============================  =======  ===========  ===========  =========
 
-The periods are 1,000 ps for ``clk`` and 4,000 ps for ``clk_reg`` in
-``func``, and 10,000 ps for both in ``shift``. The reset pins get a bound of
-1,000 ps to every register and no hold check. In ``func`` the bound counts
-from the mean register clock arrival, and in ``shift`` from the tester's edge
-at the pin. ``scan_en`` and ``test_mode`` are constants, 0 in ``func`` and 1
-in ``shift``. Paths between ``clk`` and
+The clock periods are listed below in ps for each grade, with the bound that
+the constraints put on the reset pins and on the paths between the clocks.
+
+=======  ========  ============  ============  ==========
+Grade    ``clk``,  ``clk_reg``,  Both clocks,  Bound,
+         ``func``  ``func``      ``shift``     both modes
+=======  ========  ============  ============  ==========
+1.0 GHz  1,000     4,000         10,000        1,000
+1.1 GHz  908       4,000         10,000        908
+=======  ========  ============  ============  ==========
+
+The reset pins get that bound to every register and no hold check. In
+``func`` the bound counts from the mean register clock arrival, and in
+``shift`` from the tester's edge at the pin. ``scan_en`` and ``test_mode`` are
+constants, 0 in ``func`` and 1 in ``shift``. Paths between ``clk`` and
 ``clk_reg`` end on synchronizers or on words held for a synchronized
-handshake, and they are bounded to 1,000 ps without hold checks.
+handshake, and they take the same bound of one compute period without hold
+checks, in ``shift`` as well as in ``func``.
 
 6.2 Resets
 ----------
@@ -412,9 +452,10 @@ the next, it is a top-level route that may hold buffers but no register. A
 register there would delay the tokens without lowering their count, and the
 slices beyond it would then no longer count down to the same cycle. The
 route's delay, the two slices' port arcs from their views and the skew
-between their ``clk`` pins must fit one ``clk`` period with the 30 ps
-uncertainty. At a seam these paths leave +466.4 ps of setup slack at SS
-(section 5.3), which is the room left for the route and the skew. Their hold
+between their ``clk`` pins must fit one ``clk`` period of the grade with the
+30 ps uncertainty. At a seam these paths leave +466.4 ps of setup slack at SS
+at 1.0 GHz (section 5.3), which is the room left for the route and the
+skew. Their hold
 follows the rule of section 5.3. Slices of one polarization must receive
 their block starts in the same cycle so that they swap on the same block.
 
@@ -444,6 +485,10 @@ Model                              Arrivals  Read with              Serves
 ``cdeq_slice_<corner>_early.lib``  early     ``read_liberty -min``  hold
 =================================  ========  =====================  ======
 
+The models are written once from the routed slice and serve both grades,
+since none of their arcs depends on the clock period. Their port arcs must
+lie within 10 ps of the extracted slice at each grade.
+
 The setup, hold and clock tree arcs of the two models are the same. The early
 model's clock-to-output arcs are the late ones moved by the difference of the
 early and late arrival at each output, since a model holds one arc an edge
@@ -464,46 +509,57 @@ clock tree arcs of section 5.2 rest on the typical-only SRAM views.
 10 Hand-off folder
 ==================
 
-``make handoff`` builds one folder with the views of the slice, listed below.
+``make handoff`` builds one folder with the views of the slice for both
+grades, listed below.
 
-=============================  ===============================================
-File                           Contents
-=============================  ===============================================
-``cdeq_slice.gds``             layout with the kit's standard cells, in which
-                               the six SRAM cells are empty, since the kit
-                               holds no layout for them
-``cdeq_slice.lef``             abstract with pins, the obstructions of
-                               section 3 and the M9 supply pins
-``cdeq_slice_SS.lib``          late model at SS
-``cdeq_slice_SS_early.lib``    early model at SS
-``cdeq_slice_TT.lib``          late model at TT
-``cdeq_slice_TT_early.lib``    early model at TT
-``cdeq_slice_FF.lib``          late model at FF
-``cdeq_slice_FF_early.lib``    early model at FF
-``cdeq_slice.v``               final netlist without fill and tap cells
-``cdeq_slice.spef``            parasitics extracted from the routed slice,
-                               one RC corner for every corner
-``cdeq_slice_func_SS.sdc``     constraints of the ``func`` mode at SS
-``cdeq_slice_func_TT.sdc``     constraints of the ``func`` mode at TT
-``cdeq_slice_func_FF.sdc``     constraints of the ``func`` mode at FF
-``cdeq_slice_shift_SS.sdc``    constraints of the ``shift`` mode at SS
-``cdeq_slice_shift_TT.sdc``    constraints of the ``shift`` mode at TT
-``cdeq_slice_shift_FF.sdc``    constraints of the ``shift`` mode at FF
-``MANIFEST``                   design, run, commit and release of the folder,
-                               and the checksum of every file in it
-=============================  ===============================================
+=========================================  =====================================
+File                                       Contents
+=========================================  =====================================
+``cdeq_slice.gds``                         layout with the kit's standard
+                                           cells, in which the six SRAM cells
+                                           are empty, since the kit holds no
+                                           layout for them
+``cdeq_slice.lef``                         abstract with pins, the obstructions
+                                           of section 3 and the M9 supply pins
+``cdeq_slice_SS.lib``                      late model at SS
+``cdeq_slice_SS_early.lib``                early model at SS
+``cdeq_slice_TT.lib``                      late model at TT
+``cdeq_slice_TT_early.lib``                early model at TT
+``cdeq_slice_FF.lib``                      late model at FF
+``cdeq_slice_FF_early.lib``                early model at FF
+``cdeq_slice.v``                           final netlist without fill and tap
+                                           cells
+``cdeq_slice.spef``                        parasitics extracted from the routed
+                                           slice, one RC corner for every
+                                           corner
+``cdeq_slice_1100_func_<corner>.sdc``      constraints of the ``func`` mode at
+                                           1.1 GHz, one file for each of SS,
+                                           TT and FF
+``cdeq_slice_1100_shift_<corner>.sdc``     constraints of the ``shift`` mode at
+                                           1.1 GHz, one file for each corner
+``cdeq_slice_1000_func_<corner>.sdc``      constraints of the ``func`` mode at
+                                           1.0 GHz, one file for each corner
+``cdeq_slice_1000_shift_<corner>.sdc``     constraints of the ``shift`` mode at
+                                           1.0 GHz, one file for each corner
+``MANIFEST``                               design, run, commit and release of
+                                           the folder, its base release and
+                                           grades, and the checksum of every
+                                           file in it
+=========================================  =====================================
 
-The six SDC files are self-contained. The project's own constraints of each
+The top reads the constraints of the grade that the chip runs at. The
+twelve SDC files are self-contained. The project's own constraints of each
 mode count the port budgets from the clock arrival at the register nearest
 the mean of section 5.2, which a procedure of the sign-off command finds, so
 they stay out of the folder. ``make handoff-sdc`` writes one hand-off file a
-mode and corner, each in an OpenROAD session of its own, from the project's
-constraints on the routed slice and its extracted parasitics at that corner.
-Every port delay holds the reference register's arrival as a number, added
-at inputs and subtracted at outputs, the late arrival on ``-max`` and the
-early one on ``-min``. No file sources a procedure, sets a variable or names
-a reference pin. The header of each file names the run and commit that it was
-made from and lists its reference registers.
+grade, mode and corner, each in an OpenROAD session of its own, from the
+project's constraints of that grade on the routed slice and its extracted
+parasitics at that corner. Every port delay holds the reference register's
+arrival as a number, added at inputs and subtracted at outputs, the late
+arrival on ``-max`` and the early one on ``-min``. No file sources a
+procedure, sets a variable or names a reference pin. The header of each file
+names the run and commit that it was made from and lists its reference
+registers.
 
 The folder of release 1.1 was assembled by run R14 at commit 1b6302a, which
 its ``MANIFEST`` names with a clean tree and the line ``release 1.1``. The
@@ -521,10 +577,10 @@ Mode       Corner  ``clk``              ``clk_reg``
 =========  ======  ===================  ===================
 
 ``make check-handoff-sdc`` times the extracted slice under each hand-off file
-and under the project's constraints of the same mode and corner, and requires
-the worst slack of every port group to agree within 1 ps. On the slice of
-run R14 all 114 group slacks of the two modes at SS, TT and FF agree within
-0.01 ps.
+and under the project's constraints of the same grade, mode and corner, and
+requires the worst slack of every port group to agree within 1 ps. On the
+slice of run R14, at 1.0 GHz, all 114 group slacks of the two modes at SS, TT
+and FF agree within 0.01 ps.
 
 11 Open items
 =============

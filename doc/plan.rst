@@ -11,10 +11,11 @@ Equalizer slice specification
 
 The slice ``cdeq_slice`` removes chromatic dispersion from 512 frequency bins
 of one polarization and tracks the residual dispersion. It is an ASAP7 hard
-macro clocked at 1.0 GHz. Bins arrive from the FFT on the west edge, 8 a cycle
-and one block of 512 bins every 64 cycles. Each bin is multiplied by a
-coefficient of unit magnitude whose phase is quadratic in the bin offset, and
-the equalized bins leave to the IFFT on the east edge exactly 9 cycles later.
+macro with two speed grades of one layout, 1.1 GHz and 1.0 GHz (section 9.2).
+Bins arrive from the FFT on the west edge, 8 a cycle and one block of 512
+bins every 64 cycles. Each bin is multiplied by a coefficient of unit
+magnitude whose phase is quadratic in the bin offset, and the equalized bins
+leave to the IFFT on the east edge exactly 9 cycles later.
 
 The chip holds 64 slices, 32 for each polarization of a 16,384-point
 overlap-save FFT, in four columns of 16 that are joined end to end into one
@@ -33,8 +34,11 @@ role. The ports and registers are specified in the Equalizer slice interface.
 
 The number of correlator lanes is the parameter ``LANES``, legal from 1 to 4.
 It is set to 1, the value that brings the placed design nearest 50,000 cells
-(section 12.1). Figures in this document are for ``LANES`` = 1. The sign-off levels are ``cdeq_slice``
-and the test top ``cdeq_pair`` (section 13).
+(section 12.1). Figures in this document are for ``LANES`` = 1. Measured
+figures come from the runs named with them, all of which were made at
+1.0 GHz. The sign-off levels are ``cdeq_slice_1100`` and ``cdeq_slice`` for
+the slice at 1.1 GHz and 1.0 GHz, and ``cdeq_pair_1100`` and ``cdeq_pair``
+for the test top (section 13).
 
 2 Number formats
 ================
@@ -538,13 +542,60 @@ path and the chain run on undisturbed.
 9 Clocking
 ==========
 
-The compute clock ``clk`` runs at 1.0 GHz and the register clock ``clk_reg``
-at 250 MHz, asynchronous to it. Both enter at the middle of the west edge. The
-only crossings are the request, acknowledge and reset synchronizers of
-section 7. The address, data and read-data bundles are sampled only behind a
-synchronized control bit, so their paths are bounded by a maximum delay of
-1.0 ns instead of a setup check. In the ``shift`` mode both clocks run at
-100 MHz from the tester. The modes are ``func`` and ``shift``.
+9.1 Clocks
+----------
+
+The compute clock ``clk`` runs at the period of the speed grade, and the
+register clock ``clk_reg`` at 250 MHz, asynchronous to it. Both enter at the
+middle of the west edge. The only crossings are the request, acknowledge and
+reset synchronizers of section 7. The address, data and read-data bundles are
+sampled only behind a synchronized control bit, so their paths are bounded by
+a maximum delay of one compute period instead of a setup check. The reset
+pins get the same bound to every register. The modes are ``func`` and
+``shift``. In the ``shift`` mode both clocks run at 100 MHz from the tester,
+and the bound stays at one compute period of the grade.
+
+9.2 Speed grades
+----------------
+
+One layout serves two speed grades. It is closed at the period of the
+1.1 GHz grade and signed off at both grades, from one routed database and one
+hand-off folder. The grades differ only in the ``clk`` period and the figures
+derived from it, which are listed below with the levels that sign them off.
+The port budgets of each grade are given in section 12.3. Every other limit
+of this specification holds at both.
+
+==============================  ========================  ========================
+Item                            1.0 GHz grade             1.1 GHz grade
+==============================  ========================  ========================
+Slice level                     ``cdeq_slice``            ``cdeq_slice_1100``
+Test top level                  ``cdeq_pair``             ``cdeq_pair_1100``
+Grade constraints               ``cdeq_grade_1000.sdc``   ``cdeq_grade_1100.sdc``
+``clk`` in ``func``             1,000 ps                  908 ps
+``clk_reg`` in ``func``         4 ns                      4 ns
+Both clocks in ``shift``        10 ns                     10 ns
+Crossing and reset bound        1,000 ps                  908 ps
+SRAM power, 64x256 / 128x64     5.0 / 3.0 mW              5.5 / 3.3 mW
+==============================  ========================  ========================
+
+The period of 1.1 GHz is 909.09 ps. The grade takes 908 ps, the nearest whole
+even number of picoseconds below it, because the testbench toggles ``clk``
+every half period at 1 ps precision and counts cycles with the period that it
+is given. A half period of 454.5 ps would round to 455 ps, and the clock would
+drift against the count.
+
+The period is set once, in ``constraints/cdeq_grade_1000.sdc`` or
+``constraints/cdeq_grade_1100.sdc``, which is read ahead of the constraints of
+each mode. The mode constraints take the ``clk`` period, the port budgets and
+the bound of section 9.1 from it, so both grades share one set of mode
+constraints and every timing exception keeps its reason at both.
+
+At its pins the macro is that of release 1.2 at both grades. The outline of
+198.72 x 99.36 um, the pins with their positions, layers, widths and order,
+the ports, the third of the M7 tracks left to the top, the M8 and M9 grid and
+the pairing of the chain pins at the seam are unchanged, so an array plan or
+test top made for release 1.2 takes the macro at either grade. The register
+map and the function at the ports are those of release 1.2, cycle for cycle.
 
 10 Scan and clock gating
 ========================
@@ -580,13 +631,16 @@ their edge pins more than 0.3 um from the seam. The height is a multiple of
 number of M4 pitches (45 of 0.048 um), so every slice in a column starts on
 the same M4 track.
 
-The outline is computed by the floorplan script from the cell area of the
-synthesized netlist, with the height rounded to the nearest multiple of
+The outline was computed from the cell area of the synthesized netlist at
+the 1.0 GHz grade, with the height rounded to the nearest multiple of
 2.16 um. Since the height moves in steps of 8 rows, the utilization moves in
 steps of about 2%, and the outline is the one of the two neighbouring heights
 whose utilization lies nearer 52%. The table gives the plan's first estimate
 beside the values of the one-lane netlist in run R03 and of the signed-off
-netlist in run R10.
+netlist in run R10. From release 2.0 the floorplan script fixes this outline
+of 198.72 x 99.36 um, so that both grades drop into the same array. The
+netlist synthesized for 908 ps is smaller than release 1.2's, and its
+starting utilization is reported by the floorplan check.
 
 ==============================  ====================  ====================  ====================
 Item                            First estimate        Run R03               Run R10
@@ -812,29 +866,39 @@ the clock tree and repair at global route (run R03).
 12.2 Stage timing
 -----------------
 
-A ``clk`` stage at SS (0.63 V, 100 C) has 1,000 ps, less 30 ps of setup
-uncertainty. The SS library gives an ``SDFHx1`` clock-to-output of about 95 ps
-and a setup of about 35 ps at normal slew and load. With the data path
-derated by 5%, ``(1,000 - 30 - 35) / 1.05 - 95`` leaves about 795 ps of logic
-and wire a stage, some 25 to 30 gate levels. Hold is checked at FF with 8 ps of
-uncertainty.
+A ``clk`` stage at SS (0.63 V, 100 C) has one period of the grade, less 30 ps
+of setup uncertainty. The SS library gives an ``SDFHx1`` clock-to-output of
+about 95 ps and a setup of about 35 ps at normal slew and load. With the data
+path derated by 5%, ``(1,000 - 30 - 35) / 1.05 - 95`` leaves about 795 ps of
+logic and wire a stage at 1.0 GHz, some 25 to 30 gate levels, and
+``(908 - 30 - 35) / 1.05 - 95`` leaves about 708 ps at 1.1 GHz, some three
+gate levels fewer. Hold is checked at FF with 8 ps of uncertainty.
 
 12.3 Ports
 ----------
 
-The budget left inside the slice for each port group is the period less the
-external delay and the uncertainty, as listed below. External delays are
-counted from the mean clock arrival at the slice's flops.
+The external delay of each port group on ``clk`` is a share of the period, so
+it scales with the grade, and that of the register port is 2.0 ns of
+``clk_reg`` at both grades. The budget left inside the slice is the period
+less the external delay and the uncertainty. Both are listed below for each
+grade. External delays are counted from the mean clock arrival at the slice's
+flops.
 
-===========  ====  ==============  ===========  ===================
-Group        Dir   External delay  Uncertainty  Left in the slice
-===========  ====  ==============  ===========  ===================
-``fft``      in    450 ps          30 ps        520 ps
-``err``      in    550 ps          30 ps        420 ps
-``ifft``     out   450 ps          30 ps        520 ps
-``chain``    both  500 ps          30 ps        470 ps
-``reg``      both  2.0 ns          100 ps       1.9 ns
-===========  ====  ==============  ===========  ===================
+================  ====  ===========  ========  ===========  ================  ================
+Group             Dir   Clock        External  Uncertainty  1.0 GHz,          1.1 GHz,
+                                     delay                  outside / inside  outside / inside
+================  ====  ===========  ========  ===========  ================  ================
+``fft``           in    ``clk``      45%       30 ps        450 / 520 ps      408.6 / 469.4 ps
+``err``           in    ``clk``      55%       30 ps        550 / 420 ps      499.4 / 378.6 ps
+``ifft``          out   ``clk``      45%       30 ps        450 / 520 ps      408.6 / 469.4 ps
+``chain``         both  ``clk``      50%       30 ps        500 / 470 ps      454.0 / 424.0 ps
+``scan`` 0 to 6   both  ``clk``      50%       30 ps        500 / 470 ps      454.0 / 424.0 ps
+``reg``           both  ``clk_reg``  2.0 ns    100 ps       2.0 / 1.9 ns      2.0 / 1.9 ns
+``scan`` 7        both  ``clk_reg``  2.0 ns    100 ps       2.0 / 1.9 ns      2.0 / 1.9 ns
+================  ====  ===========  ========  ===========  ================  ================
+
+In the ``shift`` mode every port has half the tester period, 5 ns, outside
+the slice at both grades.
 
 Every port is registered next to its pin, so the inside path is a wire and
 one flop. Skew at the port registers is checked at sign-off.
@@ -842,20 +906,23 @@ one flop. Skew at the port registers is checked at sign-off.
 12.4 Clock tree
 ---------------
 
-The tree is built for an insertion delay of at most 350 ps at SS. Abutted
-slices have identical trees, so at the chain their insertion delays differ
-only by OCV, and 5% on each side of 350 ps costs at most 35 ps of a chain
-path.
+The tree is built for an insertion delay of at most 350 ps at SS, a limit
+that holds at both grades. Abutted slices have identical trees, so at the
+chain their insertion delays differ only by OCV, and 5% on each side of
+350 ps costs at most 35 ps of a chain path.
 
 12.5 Threshold mix and static drop
 ----------------------------------
 
 SLVT cells are kept out of synthesis and used by repair on critical paths
-only, up to 32% of the cells. The static drop allowed per rail is 2%, shared
-between the levels because their drops add. The slice has 1.0% from its M9
-pins and the pair or top level 1.0% from its bumps. The analysis assumes
-5 mW for each ``fakeram7_64x256`` and 3 mW for each ``fakeregfile_128x64``,
-22 mW in all, with the activity of the sustained workload for the cells.
+only, up to 32% of the cells at both grades. The static drop allowed per rail
+is 2%, shared between the levels because their drops add. The slice has 1.0%
+from its M9 pins and the pair or top level 1.0% from its bumps, at both
+grades. At 1.0 GHz the analysis assumes 5.0 mW for each ``fakeram7_64x256``
+and 3.0 mW for each ``fakeregfile_128x64``, 22 mW in all. The SRAM power
+scales with the clock, so at 1.1 GHz it assumes 5.5 mW and 3.3 mW, 24.2 mW in
+all. The cells take the activity of the sustained workload at the grade's
+clock.
 
 12.6 Hold closure
 -----------------
@@ -895,9 +962,11 @@ serves hold and the top reads it as its min library
 (``read_liberty -min``). The two differ only in their clock-to-output arcs,
 since the early and late arrivals at an output differ by 15 to 31 ps at SS
 with the cell library's pin capacitance ranges. Every port arc of the pair
-of models must lie within 10 ps of the extracted block, early and late,
-which ``make check-views`` measures. A tool that reads one model a corner
-takes the late one at SS and TT and the early one at FF, where hold binds.
+of models must lie within 10 ps of the extracted block, early and late, at
+both grades, which ``make check-views`` measures. The models are written once
+from the one routed block and serve both grades, since none of their arcs
+depends on the clock period. A tool that reads one model a corner takes the
+late one at SS and TT and the early one at FF, where hold binds.
 
 13 Test top
 ===========
@@ -912,7 +981,9 @@ ports of ``u_north`` and its ``chain_s_*`` ports the south ports of
 ``u_south``. A ring of rows around the pair holds its port buffers and clock
 roots. Its testbench runs the upper instance as head and the lower as end.
 Flat timing of the pair reads the final netlists and parasitics of both
-slices.
+slices. The pair is built once from the slice's hand-off folder and signed off
+at both grades, as ``cdeq_pair`` and ``cdeq_pair_1100``, and its flat timing
+must pass at 1,000 and at 908 ps.
 
 13.1 Floorplan and ring
 -----------------------
@@ -1081,9 +1152,9 @@ Target              Result               Work
 
 The chain paths across the seam are timed flat, from both slices' netlists
 and parasitics with the extracted pair wiring (``make pair-flat-timing``).
-Their worst slacks in the pair built on the early and late views of run R10's
-database are given below, each read from the worst path through its seam
-driver.
+Their worst slacks at 1.0 GHz in the pair built on the early and late views
+of run R10's database are given below, each read from the worst path through
+its seam driver.
 
 ============================================  ==========  =========
 Path                                          Setup, SS   Hold, FF
@@ -1093,9 +1164,10 @@ Path                                          Setup, SS   Hold, FF
 ============================================  ==========  =========
 
 Flat timing of the whole pair meets setup at SS and hold at FF in both modes
-(``func`` +25.1 and +8.7 ps, ``shift`` +329.9 and +8.7 ps). In ``shift`` mode
-the reset pins' 1 ns bound counts from the tester's edge at the pin at both
-levels, since the tester holds the resets steady while it shifts.
+(``func`` +25.1 and +8.7 ps, ``shift`` +329.9 and +8.7 ps, at 1.0 GHz). In
+``shift`` mode the reset pins' bound of one compute period counts from the
+tester's edge at the pin at both levels, since the tester holds the resets
+steady while it shifts.
 
 The southbound paths carry the partial sum and the northbound ones the
 curvature, count and commit bits of the token.

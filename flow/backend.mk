@@ -9,18 +9,22 @@ VIEWS_DIR        = $(BUILD_DIR)/views
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 RUN             ?= $(notdir $(BUILD_DIR))
 
-BACKEND_OPENROAD = CORNERS="$(BACKEND_CORNERS)" openroad -exit -no_init -threads $(NUM_THREADS)
-BACKEND_COMMON   = flow/common.tcl flow/backend_common.tcl $(SDC_FUNC)
+BACKEND_OPENROAD = CORNERS="$(BACKEND_CORNERS)" GRADE_SDC=$(LAYOUT_GRADE_SDC) openroad -exit -no_init \
+	-threads $(NUM_THREADS)
+BACKEND_COMMON   = flow/common.tcl flow/backend_common.tcl $(LAYOUT_GRADE_SDC) $(SDC_FUNC)
 BACKEND_SETTINGS = DESIGN FLOW_HOME NUM_THREADS BACKEND_CORNERS
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner)_early.lib))
 
+# The one layout is handed off at every grade
+HANDOFF_GRADES    = 1100 1000
 HANDOFF_MODES     = func shift
+GRADE_FILES       = $(foreach grade,$(HANDOFF_GRADES),constraints/cdeq_grade_$(grade).sdc)
 MODE_SDC          = $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN)_$(mode).sdc)
 HANDOFF_SDC_DIR   = $(BUILD_DIR)/handoff_sdc
-HANDOFF_SDC_NAMES = $(foreach mode,$(HANDOFF_MODES),\
-	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_SDC_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(grade)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_FILES = $(addprefix $(HANDOFF_SDC_DIR)/,$(HANDOFF_SDC_NAMES))
 
 .PHONY: cts groute droute eco fill final gds views handoff-sdc handoff
@@ -83,11 +87,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(STAMP_DIR)/gds
 	$(PYTHON_EXE) flow/gds.py > $(BUILD_DIR)/gds.log
 $(eval $(call stage_stamp,$(STAMP_DIR)/gds,$(BUILD_DIR)/final.gds,flow/gds.py,DESIGN FLOW_HOME))
 
-# Views, one openroad session a corner, SS first for the shared views
+# Views, one openroad session a corner, SS first for the shared views. They
+# are written under the layout's grade and serve every grade, since no arc of
+# the models depends on the period.
 $(VIEW_FILES) &: $(BUILD_DIR)/final.odb $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR)
-	$(foreach corner,$(VIEW_CORNERS),CORNERS=$(corner) openroad -exit -no_init \
-		-threads $(NUM_THREADS) -log $(VIEWS_DIR)/views_$(corner).log flow/views.tcl &&) true
+	$(foreach corner,$(VIEW_CORNERS),CORNERS=$(corner) GRADE_SDC=$(LAYOUT_GRADE_SDC) \
+		openroad -exit -no_init -threads $(NUM_THREADS) -log $(VIEWS_DIR)/views_$(corner).log \
+		flow/views.tcl &&) true
 $(eval $(call stage_stamp,$(STAMP_DIR)/views,$(VIEWS_DIR)/$(DESIGN).lef,\
 	$(BACKEND_COMMON) flow/views.tcl,DESIGN FLOW_HOME NUM_THREADS VIEW_CORNERS))
 
@@ -95,24 +102,29 @@ $(eval $(call stage_stamp,$(STAMP_DIR)/views,$(VIEWS_DIR)/$(DESIGN).lef,\
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Self-contained constraints, one file a mode and corner, with the port
-# delays counted from the clock pin. Each mode and corner gets a session of
-# its own, because OpenSTA cannot replace an input delay that was set with a
-# reference pin, so one session reads one mode's SDC only.
+# Self-contained constraints, one file a grade, mode and corner, with the
+# port delays counted from the clock pin. Each gets a session of its own,
+# because OpenSTA cannot replace an input delay that was set with a reference
+# pin, so one session reads one grade and one mode's SDC only.
 $(HANDOFF_SDC_FILES) &: $(BUILD_DIR)/final.odb $(STAMP_DIR)/handoff_sdc
 	@mkdir -p $(HANDOFF_SDC_DIR)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-		CORNERS=$(corner) HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC=constraints/$(DESIGN)_$(mode).sdc \
-		HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) RUN=$(RUN) openroad -exit -no_init -threads $(NUM_THREADS) \
-		-log $(HANDOFF_SDC_DIR)/$(mode)_$(corner).log flow/handoff_sdc.tcl &&)) true
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+		GRADE_SDC=constraints/cdeq_grade_$(grade).sdc CORNERS=$(corner) HANDOFF_MODE=$(mode) \
+		HANDOFF_MODE_SDC=constraints/$(DESIGN)_$(mode).sdc HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) RUN=$(RUN) \
+		openroad -exit -no_init -threads $(NUM_THREADS) \
+		-log $(HANDOFF_SDC_DIR)/$(grade)_$(mode)_$(corner).log flow/handoff_sdc.tcl &&))) true
 $(eval $(call stage_stamp,$(STAMP_DIR)/handoff_sdc,$(firstword $(HANDOFF_SDC_FILES)),\
-	flow/common.tcl flow/handoff_sdc.tcl $(MODE_SDC),DESIGN FLOW_HOME VIEW_CORNERS RUN))
+	flow/common.tcl flow/handoff_sdc.tcl $(GRADE_FILES) $(MODE_SDC),\
+	DESIGN FLOW_HOME VIEW_CORNERS HANDOFF_GRADES RUN))
 
 # The folder handed to chip integration, and the one that the test top is
-# built from. MANIFEST names the checkout that assembled it and the release,
-# if any. The project's own SDCs stay out of the folder, since they need the
-# sign-off procedures of this machine.
-RELEASE ?=
+# built from. MANIFEST names the checkout that assembled it, the release, if
+# any, its base release and the clk period of each grade. The views serve
+# every grade, and each grade has its own constraints. The project's own
+# SDCs stay out of the folder, since they need the sign-off procedures of
+# this machine.
+RELEASE      ?=
+BASE_RELEASE ?= 1.2
 
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_early.lib)
@@ -121,18 +133,25 @@ HANDOFF_FILES = $(DESIGN).gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_NAMES)
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) MANIFEST) &: $(BUILD_DIR)/final.gds $(VIEW_FILES) \
 		$(HANDOFF_SDC_FILES) $(STAMP_DIR)/handoff
 	@mkdir -p $(HANDOFF_DIR)
-	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) MANIFEST $(notdir $(MODE_SDC)))
+	rm -f $(HANDOFF_DIR)/*.sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) MANIFEST)
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && \
 	tree=clean && if [ -n "$$changes" ]; then tree=modified; fi && \
+	grades=$$(for grade in $(HANDOFF_GRADES); do \
+		period=$$(sed -n 's/^set ::cdeq_period \([0-9.]*\)$$/\1/p' constraints/cdeq_grade_$$grade.sdc); \
+		[ -n "$$period" ] || { echo "no period in constraints/cdeq_grade_$$grade.sdc" >&2; exit 1; }; \
+		echo "grade   $$grade, clk period $$period ps, constraints $(DESIGN)_$${grade}_MODE_CORNER.sdc"; \
+	done) && \
 	cd $(HANDOFF_DIR) && { \
 		echo "design  $(DESIGN)"; \
 		echo "run     $(RUN)"; \
 		echo "commit  $$commit ($$tree)"; \
 		echo "release $(or $(RELEASE),none)"; \
+		echo "base    $(or $(BASE_RELEASE),none)"; \
+		echo "$$grades"; \
 		echo; \
 		sha256sum $(HANDOFF_FILES); \
 	} > MANIFEST.new && mv MANIFEST.new MANIFEST
 $(eval $(call stage_stamp,$(STAMP_DIR)/handoff,$(HANDOFF_DIR)/MANIFEST,\
-	$(HANDOFF_SDC_FILES),DESIGN RUN VIEW_CORNERS RELEASE))
+	$(HANDOFF_SDC_FILES) $(GRADE_FILES),DESIGN RUN VIEW_CORNERS RELEASE BASE_RELEASE HANDOFF_GRADES))

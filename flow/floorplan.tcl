@@ -28,22 +28,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
-  puts [format "cell area %.1f um2 from the netlist, %.1f um2 given" \
-    $cell_area $::env(CELL_AREA)]
-  set cell_area $::env(CELL_AREA)
-}
 
 # Outline
-# The outline is twice as wide as tall, with a height of whole groups of 8
-# rows (2.16 um). The rows stop one row short of the north and south edges,
+# The outline is that of release 1.2, sized at the 1.0 GHz grade to 52% of
+# the synthesized area and fixed since, so that the array plan takes the
+# macro at both grades. It is twice as wide as tall, 46 groups of 8 rows
+# (2.16 um) high. The rows stop one row short of the north and south edges,
 # so no rail, well or cell meets the abutted copy at the seam, and the macros
 # and the seam blockage keep clear of each other.
-set target_utilization 0.52
-set row_height         0.270
-set height_step        [expr {8 * $row_height}]
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / 2) / $height_step) * $height_step}]
+set row_height  0.270
+set core_height [expr {46 * 8 * $row_height}]
 set core_width  [expr {2 * $core_height}]
 set row_y1      $row_height
 set row_y2      [expr {$core_height - $row_height}]

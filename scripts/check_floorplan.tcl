@@ -56,7 +56,8 @@ proc on_grid {value offset pitch} {
 }
 
 # Targets
-set target_utilization 0.52
+set release_width      198.72
+set release_height     99.36
 set rows_per_step      8
 set channel_width      20.0
 set channel_tolerance  0.5
@@ -105,32 +106,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The outline is release 1.2's, sized once at 52% of the synthesized area
+# of the 1.0 GHz grade and fixed since, so that both grades drop into one
+# array. The utilization at the floorplan is reported.
 set synth_property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 if {$synth_property eq "NULL"} {
   result utilization 0 "the database holds no synthesized cell area"
 } else {
-  # Heights come in steps of 8 rows, so the utilization moves in steps of
-  # about 2% here. The outline must be the 2:1 one of the two heights around
-  # the 52% size whose utilization lies nearer 52%.
   set synth_area [$synth_property getValue]
   set utilization [expr {($synth_area + $macro_area) / ($width * $height)}]
-  set step [expr {$rows_per_step * $row_height}]
-  set ideal [expr {sqrt(($synth_area + $macro_area) / $target_utilization / 2)}]
-  set best_height 0
-  set best_distance 1.0
-  foreach candidate [list [expr {floor($ideal / $step) * $step}] [expr {ceil($ideal / $step) * $step}]] {
-    set distance [expr {abs(($synth_area + $macro_area) / (2 * $candidate * $candidate) - $target_utilization)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_height $candidate
-      set best_utilization [expr {($synth_area + $macro_area) / (2 * $candidate * $candidate)}]
-    }
-  }
-  result utilization [near $height $best_height 1e-3] \
-    [format "%.2f %% at floorplan (cells %.1f um2, macros %.1f um2), nearest to 52 %% is a height of %.2f um at %.2f %%, %.2f %% placed" \
-      [expr {100 * $utilization}] $synth_area $macro_area $best_height \
-      [expr {100 * $best_utilization}] \
-      [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+  result utilization [expr {[near $width $release_width 1e-3] && [near $height $release_height 1e-3]}] \
+    [format "outline %.2f x %.2f um, release 1.2's %.2f x %.2f um, %.2f %% at floorplan (cells %.1f um2, macros %.1f um2), %.2f %% placed" \
+      $width $height $release_width $release_height [expr {100 * $utilization}] \
+      $synth_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build_dir=${BUILD_DIR:-build/cdeq_slice}
+grade_sdc=${GRADE_SDC:-}
 handoff_dir=""
 modes="func shift"
 corners="SS TT FF"
@@ -21,10 +22,11 @@ fail() {
 }
 
 usage() {
-  echo "usage: scripts/check_handoff_sdc.sh [BUILD_DIR] [--handoff DIR] [--modes LIST] [--corners LIST]"
-  echo "                                    [--out DIR] [--threads N] [--jobs N]"
+  echo "usage: scripts/check_handoff_sdc.sh [BUILD_DIR] --grade FILE [--handoff DIR] [--modes LIST]"
+  echo "                                    [--corners LIST] [--out DIR] [--threads N] [--jobs N]"
   echo "  BUILD_DIR  slice build holding final.odb and final.spef (default $build_dir)"
-  echo "  --handoff  folder with cdeq_slice_MODE_CORNER.sdc (default BUILD_DIR/handoff)"
+  echo "  --grade    speed grade file, constraints/cdeq_grade_GRADE.sdc (default GRADE_SDC, required)"
+  echo "  --handoff  folder with cdeq_slice_GRADE_MODE_CORNER.sdc (default BUILD_DIR/handoff)"
   echo "  --modes    modes to compare (default \"$modes\")"
   echo "  --corners  corners to compare (default \"$corners\")"
   echo "  --out      folder for tables and logs (default BUILD_DIR/checks/handoff_sdc)"
@@ -33,6 +35,7 @@ usage() {
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --grade)   grade_sdc=${2:-}; shift ;;
     --handoff) handoff_dir=${2:-}; shift ;;
     --modes)   modes=${2:-}; shift ;;
     --corners) corners=${2:-}; shift ;;
@@ -49,6 +52,10 @@ done
 [[ $jobs =~ ^[1-9][0-9]*$ ]] || fail "--jobs needs a number"
 [ -n "$modes" ] || fail "no modes given"
 [ -n "$corners" ] || fail "no corners given"
+[ -n "$grade_sdc" ] || fail "no speed grade, give --grade or GRADE_SDC"
+[[ $(basename "$grade_sdc") =~ ^cdeq_grade_([0-9]+)\.sdc$ ]] \
+  || fail "$grade_sdc is not named cdeq_grade_GRADE.sdc"
+grade=${BASH_REMATCH[1]}
 
 cd "$root"
 [ -n "$handoff_dir" ] || handoff_dir=$build_dir/handoff
@@ -58,7 +65,8 @@ cd "$root"
 for tool in openroad timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in flow/common.tcl scripts/check_handoff_sdc.tcl "$build_dir/final.odb" "$build_dir/final.spef"; do
+for file in flow/common.tcl scripts/check_handoff_sdc.tcl "$grade_sdc" "$build_dir/final.odb" \
+    "$build_dir/final.spef"; do
   [ -f "$file" ] || fail "missing $file"
 done
 for mode in $modes; do
@@ -67,10 +75,21 @@ done
 [ -d "$handoff_dir" ] || fail "missing $handoff_dir"
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
 
+# Every SDC of the folder belongs to a grade, mode and corner that the
+# project defines, so that judging each grade in turn judges them all
+for sdc in "$handoff_dir"/*.sdc; do
+  [ -e "$sdc" ] || continue
+  name=$(basename "$sdc")
+  if ! [[ $name =~ ^cdeq_slice_([0-9]+)_(func|shift)_(SS|TT|FF)\.sdc$ ]] \
+      || [ ! -f "constraints/cdeq_grade_${BASH_REMATCH[1]}.sdc" ]; then
+    fail "$sdc belongs to no grade, mode and corner of the project"
+  fi
+done
+
 session() {
   local mode=$1 corner=$2 side=$3 sdc=$4 reference=$5
   DESIGN=cdeq_slice BUILD_DIR=$build_dir CORNERS=$corner FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-    HANDOFF_CHECK_SIDE=$side HANDOFF_CHECK_MODE=$mode HANDOFF_CHECK_SDC=$sdc \
+    GRADE_SDC=$grade_sdc HANDOFF_CHECK_SIDE=$side HANDOFF_CHECK_MODE=$mode HANDOFF_CHECK_SDC=$sdc \
     HANDOFF_CHECK_TABLE=$out_dir/${side}_${mode}_$corner.txt HANDOFF_CHECK_REFERENCE=$reference \
     HANDOFF_CHECK_ROWS=${reference:+$out_dir/rows_${mode}_$corner.txt} \
     timeout $time_limit openroad -exit -no_init -threads "$threads" scripts/check_handoff_sdc.tcl \
@@ -81,7 +100,7 @@ session() {
 # compared with it. The result file holds exactly one PASS or FAIL line.
 compare() {
   local mode=$1 corner=$2
-  local sdc=$handoff_dir/cdeq_slice_${mode}_$corner.sdc
+  local sdc=$handoff_dir/cdeq_slice_${grade}_${mode}_$corner.sdc
   local result=$out_dir/result_${mode}_$corner.txt
   local log=$out_dir/handoff_${mode}_$corner.log
   rm -f "$result" "$out_dir"/*_${mode}_$corner.txt
@@ -91,7 +110,7 @@ compare() {
   fi
   local outside
   outside=$(grep -v '^[[:space:]]*#' "$sdc" \
-    | grep -m 1 -E '\$|\{\*\}|at_mean_arrival|reference_pin|^[[:space:]]*(source|proc|set|if|foreach)[[:space:]]')
+    | grep -m 1 -E '\$|\{\*\}|\[expr|at_mean_arrival|reference_pin|^[[:space:]]*(source|proc|set|if|foreach)[[:space:]]')
   if [ -n "$outside" ]; then
     echo "check_handoff_sdc: $mode $corner FAIL ($sdc is not self-contained: $outside)" > "$result"
     return
@@ -165,8 +184,8 @@ done
 
 if [ -z "$failed" ]; then
   echo "check_handoff_sdc: PASS ($slacks group slacks of the hand-off SDC within 1 ps of the project SDC," \
-    "modes $modes at $corners)"
+    "grade $grade, modes $modes at $corners)"
   exit 0
 fi
-echo "check_handoff_sdc: FAIL ($failed)"
+echo "check_handoff_sdc: FAIL (grade $grade: $failed)"
 exit 1

@@ -52,13 +52,18 @@ proc finite {value} {
 # ----------------------------------------------------------------------------
 
 # As in the final stage, the parasitics are read before the constraints and
-# again after them. Only the project's SDC is told that the tree is built,
-# because the hand-off SDC must stand alone.
+# again after them. Only the project's SDC is told that the tree is built
+# and given the grade's period, because the hand-off SDC must stand alone.
+if {![info exists ::cdeq_period]} {
+  finish 0 "no speed grade was read"
+}
 if {[catch {
   read_db $build_dir/final.odb
   read_spef $build_dir/final.spef
   if {$side eq "project"} {
     set ::clock_tree_built 1
+  } else {
+    unset ::cdeq_period
   }
   read_sdc $sdc
   read_spef $build_dir/final.spef
@@ -123,6 +128,9 @@ if {[llength $ungrouped]} {
 }
 
 set out [open $table w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $out [format "period %s %.3f" $clock [get_property [get_clocks $clock] period]]
+}
 foreach {group direction pattern checks} $groups {
   foreach check {setup hold} {
     set key [list $group $direction $check]
@@ -154,6 +162,10 @@ proc read_table {file_name} {
     if {$line eq ""} {
       continue
     }
+    if {[regexp {^period (\w+) (\S+)$} $line -> clock period] && [string is double -strict $period]} {
+      dict set found [list period $clock] $period
+      continue
+    }
     if {![regexp {^(\w+) (input|output) (setup|hold) (\S+) (\S+)$} $line -> group direction check slack name] \
         || !([string is double -strict $slack] || $slack eq "none")} {
       close $source
@@ -172,6 +184,27 @@ set measured  [read_table $table]
 set failures {}
 set rows {}
 set compared 0
+
+# Clock periods, which the port budgets of the grade are shares of
+foreach key [lsort [dict keys $reference]] {
+  if {[lindex $key 0] ne "period"} {
+    continue
+  }
+  set clock [lindex $key 1]
+  set project_period [dict get $reference $key]
+  if {![dict exists $measured $key]} {
+    lappend failures "clock $clock missing from the hand-off SDC"
+    continue
+  }
+  set handoff_period [dict get $measured $key]
+  set difference [expr {$handoff_period - $project_period}]
+  if {abs($difference) > 0.01} {
+    lappend failures [format "%s period %.2f ps, the project's %.2f ps" $clock $handoff_period \
+      $project_period]
+  }
+  lappend rows [format "%-5s %-6s %-5s %-6s %-6s %10.2f %10.2f %+10.2f  %s" $mode $corner $clock \
+    clock period $project_period $handoff_period $difference -]
+}
 foreach {group direction pattern checks} $groups {
   foreach check {setup hold} {
     set key [list $group $direction $check]

@@ -7,6 +7,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build_dir=${BUILD_DIR:-build/cdeq_slice}
+grade_sdc=${GRADE_SDC:-}
 sdc=constraints/cdeq_slice_func.sdc
 out_dir=""
 threads=${NUM_THREADS:-4}
@@ -19,8 +20,10 @@ fail() {
 }
 
 usage() {
-  echo "usage: scripts/check_insertion.sh [BUILD_DIR] [--sdc FILE] [--out DIR] [--threads N] [--fault]"
+  echo "usage: scripts/check_insertion.sh [BUILD_DIR] --grade FILE [--sdc FILE] [--out DIR] [--threads N]"
+  echo "                                    [--fault]"
   echo "  BUILD_DIR  slice build holding final.odb and final.spef (default $build_dir)"
+  echo "  --grade    speed grade file read ahead of the constraints (default GRADE_SDC, required)"
   echo "  --sdc      functional constraints (default $sdc)"
   echo "  --out      folder for the log (default BUILD_DIR/checks)"
   echo "  --fault    add 250 ps to the clock root cell and expect a FAIL"
@@ -28,6 +31,7 @@ usage() {
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --grade)   grade_sdc=${2:-}; shift ;;
     --sdc)     sdc=${2:-}; shift ;;
     --out)     out_dir=${2:-}; shift ;;
     --threads) threads=${2:-}; shift ;;
@@ -39,6 +43,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 [[ $threads =~ ^[0-9]+$ ]] || fail "--threads needs a number"
+[ -n "$grade_sdc" ] || fail "no speed grade, give --grade or GRADE_SDC"
 
 cd "$root"
 [ -n "$out_dir" ] || out_dir=$build_dir/checks
@@ -47,7 +52,7 @@ cd "$root"
 for tool in openroad timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$build_dir/final.odb" "$build_dir/final.spef" "$sdc" flow/common.tcl; do
+for file in "$build_dir/final.odb" "$build_dir/final.spef" "$grade_sdc" "$sdc" flow/common.tcl; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
@@ -55,8 +60,8 @@ log=$out_dir/check_insertion$([ $fault -eq 1 ] && echo _fault).log
 
 # Measure at SS
 DESIGN=cdeq_slice BUILD_DIR=$build_dir CORNERS=SS FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-  INSERTION_DB=$build_dir/final.odb INSERTION_SPEF=$build_dir/final.spef INSERTION_SDC=$sdc \
-  INSERTION_FAULT=$fault timeout $time_limit \
+  GRADE_SDC=$grade_sdc INSERTION_DB=$build_dir/final.odb INSERTION_SPEF=$build_dir/final.spef \
+  INSERTION_SDC=$sdc INSERTION_FAULT=$fault timeout $time_limit \
   openroad -exit -no_init -threads "$threads" scripts/check_insertion.tcl > "$log" 2>&1
 status=$?
 grep '^check_insertion:' "$log"

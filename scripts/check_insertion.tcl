@@ -19,6 +19,13 @@ if {$corners ne "SS"} {
   finish 0 "insertion delay is measured at SS alone, CORNERS holds $corners"
 }
 
+# Speed grade, sourced by flow/common.tcl ahead of the constraints
+if {![info exists ::cdeq_period]} {
+  finish 0 "no speed grade was read ahead of $sdc"
+}
+set grade "[file rootname [file tail $::env(GRADE_SDC)]], clk period $::cdeq_period ps"
+puts "check_insertion: $grade"
+
 # Design, parasitics and constraints, as the flow reads them after the tree
 if {[catch {
   read_db $database
@@ -171,5 +178,6 @@ lassign [span $chain_pins [dict get $latency clk]] early_min early_max late_min 
 puts [format "check_insertion: chain    %5d port registers, late %6.1f to %6.1f ps, spread %.1f ps" \
   [llength $chain_pins] $late_min $late_max [expr {$late_max - $late_min}]]
 
-finish [expr {$worst <= $max_insertion}] \
-  [format "%.1f ps on %s, late arrival at SS, limit %.0f ps" $worst $worst_clock $max_insertion]
+set within [expr {$worst <= $max_insertion}]
+finish $within [format "%.1f ps on %s, late arrival at SS, %s the limit of %.0f ps" $worst $worst_clock \
+  [expr {$within ? "within" : "above"}] $max_insertion]

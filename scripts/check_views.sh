@@ -7,6 +7,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build_dir=${BUILD_DIR:-build/cdeq_slice}
+grade_sdc=${GRADE_SDC:-}
 corners="SS TT FF"
 out_dir=""
 threads=${NUM_THREADS:-4}
@@ -18,9 +19,10 @@ fail() {
 }
 
 usage() {
-  echo "usage: scripts/check_views.sh [BUILD_DIR] [--corners LIST] [--out DIR] [--threads N]"
+  echo "usage: scripts/check_views.sh [BUILD_DIR] --grade FILE [--corners LIST] [--out DIR] [--threads N]"
   echo "                              [--self | --fault]"
   echo "  BUILD_DIR  slice build holding views/ (default $build_dir)"
+  echo "  --grade    speed grade file read ahead of the constraints (default GRADE_SDC, required)"
   echo "  --corners  corners to compare (default \"$corners\")"
   echo "  --out      folder for tables and logs (default BUILD_DIR/checks/views)"
   echo "  --self     compare each model with itself, which must pass"
@@ -31,6 +33,7 @@ usage() {
 mode=netlist
 while [ $# -gt 0 ]; do
   case $1 in
+    --grade)   grade_sdc=${2:-}; shift ;;
     --corners) corners=${2:-}; shift ;;
     --out)     out_dir=${2:-}; shift ;;
     --threads) threads=${2:-}; shift ;;
@@ -44,6 +47,7 @@ while [ $# -gt 0 ]; do
 done
 [[ $threads =~ ^[0-9]+$ ]] || fail "--threads needs a number"
 [ -n "$corners" ] || fail "no corners given"
+[ -n "$grade_sdc" ] || fail "no speed grade, give --grade or GRADE_SDC"
 
 cd "$root"
 [ -n "$out_dir" ] || out_dir=$build_dir/checks/views
@@ -55,7 +59,7 @@ for tool in openroad timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 for file in flow/common.tcl $views_dir/cdeq_slice.v $views_dir/cdeq_slice.spef \
-    $mode_sdc $views_dir/cdeq_slice.lef; do
+    "$grade_sdc" $mode_sdc $views_dir/cdeq_slice.lef; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
@@ -67,7 +71,8 @@ run() {
   local log=$out_dir/${table%.txt}.log
   rm -f "$out_dir/$table"
   DESIGN=cdeq_slice BUILD_DIR=$build_dir CORNERS=$corner FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-    VIEWS_DIR=$views_dir VIEWS_SDC=$mode_sdc VIEWS_WORK=$out_dir VIEWS_SIDE=$side VIEWS_TABLE=$out_dir/$table \
+    GRADE_SDC=$grade_sdc VIEWS_DIR=$views_dir VIEWS_SDC=$mode_sdc VIEWS_WORK=$out_dir \
+    VIEWS_SIDE=$side VIEWS_TABLE=$out_dir/$table \
     VIEWS_REFERENCE=${reference:+$out_dir/$reference} VIEWS_FAULT=$fault \
     timeout $time_limit openroad -exit -no_init -threads "$threads" scripts/check_views.tcl > "$log" 2>&1
   local status=$?
@@ -117,9 +122,10 @@ for corner in $corners; do
 done
 
 against=$([ $mode = netlist ] && echo "the extracted netlist" || echo "the model itself")
+grade=$(basename "$grade_sdc" .sdc)
 if [ -z "$failed" ]; then
-  echo "check_views: PASS (port arcs within 10 ps of $against at$passed)"
+  echo "check_views: PASS (port arcs within 10 ps of $against at$passed, $grade)"
   exit 0
 fi
-echo "check_views: FAIL (against $against, corners failing:$failed${passed:+, passing:$passed})"
+echo "check_views: FAIL (against $against, $grade, corners failing:$failed${passed:+, passing:$passed})"
 exit 1

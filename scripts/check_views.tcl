@@ -24,6 +24,11 @@ if {[llength $corners] != 1} {
   finish 0 "one corner a session, CORNERS holds $corners"
 }
 
+# Speed grade, sourced by flow/common.tcl ahead of the constraints
+if {![info exists ::cdeq_period]} {
+  finish 0 "no speed grade was read ahead of $mode_sdc"
+}
+
 set port_sdc $work_dir/ports_$corner.sdc
 set wrapper  $work_dir/wrapper_$corner.v
 

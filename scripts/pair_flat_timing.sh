@@ -8,6 +8,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 pair_dir=${PAIR_BUILD_DIR:-build/cdeq_pair}
 slice_dir=${PAIR_SLICE:-build/cdeq_slice/handoff}
+grade_sdc=${GRADE_SDC:-}
 modes="func shift"
 corners="SS FF"
 out_dir=""
@@ -21,8 +22,9 @@ fail() {
 }
 
 usage() {
-  echo "usage: scripts/pair_flat_timing.sh [--pair DIR] [--slice DIR] [--modes LIST] [--corners LIST]"
-  echo "                                   [--out DIR] [--threads N] [--fault seam]"
+  echo "usage: scripts/pair_flat_timing.sh --grade FILE [--pair DIR] [--slice DIR] [--modes LIST]"
+  echo "                                   [--corners LIST] [--out DIR] [--threads N] [--fault seam]"
+  echo "  --grade    speed grade file read ahead of the constraints (default GRADE_SDC, required)"
   echo "  --pair     pair build with final.v or 1_synth.v (default $pair_dir)"
   echo "  --slice    slice hand-off with cdeq_slice.v and cdeq_slice.spef (default $slice_dir)"
   echo "  --modes    modes to time (default \"$modes\")"
@@ -33,6 +35,7 @@ usage() {
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --grade)   grade_sdc=${2:-}; shift ;;
     --pair)    pair_dir=${2:-}; shift ;;
     --slice)   slice_dir=${2:-}; shift ;;
     --modes)   modes=${2:-}; shift ;;
@@ -51,6 +54,7 @@ case $fault in
 esac
 [[ $threads =~ ^[0-9]+$ ]] || fail "--threads needs a number"
 [ -n "$modes" ] && [ -n "$corners" ] || fail "no modes or corners given"
+[ -n "$grade_sdc" ] || fail "no speed grade, give --grade or GRADE_SDC"
 
 cd "$root"
 [ -n "$out_dir" ] || out_dir=$pair_dir/checks
@@ -71,7 +75,7 @@ elif [ -f "$pair_dir/1_synth.v" ]; then
 else
   fail "missing $pair_dir/final.v and $pair_dir/1_synth.v"
 fi
-for file in flow/common.tcl "$slice_dir/cdeq_slice.v" "$slice_dir/cdeq_slice.spef"; do
+for file in flow/common.tcl "$grade_sdc" "$slice_dir/cdeq_slice.v" "$slice_dir/cdeq_slice.spef"; do
   [ -f "$file" ] || fail "missing $file"
 done
 for mode in $modes; do
@@ -79,6 +83,7 @@ for mode in $modes; do
 done
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
 echo "pair_flat_timing: pair $pair_netlist, parasitics ${pair_spef:-none}, slices $slice_dir/cdeq_slice.v"
+echo "pair_flat_timing: grade $grade_sdc"
 
 # One session a mode and corner
 passed=""
@@ -87,8 +92,9 @@ for mode in $modes; do
   for corner in $corners; do
     log=$out_dir/pair_flat_${mode}_$corner${fault:+_fault}.log
     DESIGN=cdeq_pair BUILD_DIR=$pair_dir CORNERS=$corner FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-      PAIR_NETLIST=$pair_netlist PAIR_SPEF=$pair_spef SLICE_NETLIST=$slice_dir/cdeq_slice.v \
-      SLICE_SPEF=$slice_dir/cdeq_slice.spef PAIR_SDC=constraints/cdeq_pair_$mode.sdc PAIR_MODE=$mode \
+      GRADE_SDC=$grade_sdc PAIR_NETLIST=$pair_netlist PAIR_SPEF=$pair_spef \
+      SLICE_NETLIST=$slice_dir/cdeq_slice.v SLICE_SPEF=$slice_dir/cdeq_slice.spef \
+      PAIR_SDC=constraints/cdeq_pair_$mode.sdc PAIR_MODE=$mode \
       PAIR_WORK=$out_dir PAIR_FAULT=$fault \
       timeout $time_limit sta -no_init -no_splash -threads "$threads" -exit scripts/pair_flat_timing.tcl \
       > "$log" 2>&1
@@ -107,9 +113,10 @@ for mode in $modes; do
   done
 done
 
+grade=$(basename "$grade_sdc" .sdc)
 if [ -z "$failed" ]; then
-  echo "pair_flat_timing: PASS (setup at SS and hold at FF met in$passed)"
+  echo "pair_flat_timing: PASS (setup at SS and hold at FF met in$passed, $grade)"
   exit 0
 fi
-echo "pair_flat_timing: FAIL (failing:$failed${passed:+, passing:$passed})"
+echo "pair_flat_timing: FAIL ($grade, failing:$failed${passed:+, passing:$passed})"
 exit 1

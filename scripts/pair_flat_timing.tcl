@@ -40,6 +40,12 @@ if {[llength $corners] != 1 || $corner ni {SS FF}} {
   finish 0 "one corner a session, SS or FF, CORNERS holds $corners"
 }
 
+# Speed grade, sourced by flow/common.tcl ahead of the constraints
+if {![info exists ::cdeq_period]} {
+  finish 0 "no speed grade was read ahead of $sdc"
+}
+note "clk period $::cdeq_period ps of the grade"
+
 # Setup is judged at SS and hold at FF
 set side [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$side eq "max" ? "setup" : "hold"}]

@@ -7,6 +7,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build_dir=${BUILD_DIR:-build/cdeq_slice}
+grade_sdc=${GRADE_SDC:-}
 modes="func shift"
 endpoints=1
 out_dir=""
@@ -19,8 +20,10 @@ fail() {
 }
 
 usage() {
-  echo "usage: scripts/worst_paths.sh [BUILD_DIR] [--modes LIST] [--endpoints N] [--out DIR] [--threads N]"
+  echo "usage: scripts/worst_paths.sh [BUILD_DIR] --grade FILE [--modes LIST] [--endpoints N] [--out DIR]"
+  echo "                               [--threads N]"
   echo "  BUILD_DIR    slice build holding final.odb and final.spef (default $build_dir)"
+  echo "  --grade      speed grade file read ahead of the constraints (default GRADE_SDC, required)"
   echo "  --modes      modes to report (default \"$modes\")"
   echo "  --endpoints  worst distinct endpoints a check (default $endpoints)"
   echo "  --out        folder for paths, reports and logs (default BUILD_DIR/checks/worst_paths)"
@@ -28,6 +31,7 @@ usage() {
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --grade)     grade_sdc=${2:-}; shift ;;
     --modes)     modes=${2:-}; shift ;;
     --endpoints) endpoints=${2:-}; shift ;;
     --out)       out_dir=${2:-}; shift ;;
@@ -41,6 +45,7 @@ done
 [[ $threads =~ ^[0-9]+$ ]] || fail "--threads needs a number"
 [[ $endpoints =~ ^[1-9][0-9]*$ ]] || fail "--endpoints needs a positive number"
 [ -n "$modes" ] || fail "no modes given"
+[ -n "$grade_sdc" ] || fail "no speed grade, give --grade or GRADE_SDC"
 
 cd "$root"
 [ -n "$out_dir" ] || out_dir=$build_dir/checks/worst_paths
@@ -49,7 +54,7 @@ cd "$root"
 for tool in openroad timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$build_dir/final.odb" "$build_dir/final.spef" flow/common.tcl; do
+for file in "$build_dir/final.odb" "$build_dir/final.spef" "$grade_sdc" flow/common.tcl; do
   [ -f "$file" ] || fail "missing $file"
 done
 for mode in $modes; do
@@ -69,7 +74,7 @@ for mode in $modes; do
     log=$out_dir/$name.log
     rm -f "$out_dir/$name.txt" "$out_dir/$name.rpt"
     DESIGN=cdeq_slice BUILD_DIR=$build_dir CORNERS=$corner FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-      WORST_DB=$build_dir/final.odb WORST_SPEF=$build_dir/final.spef \
+      GRADE_SDC=$grade_sdc WORST_DB=$build_dir/final.odb WORST_SPEF=$build_dir/final.spef \
       WORST_SDC=constraints/cdeq_slice_$mode.sdc WORST_MODE=$mode WORST_CHECK=$check \
       WORST_ENDPOINTS=$endpoints WORST_BLOCKS=$out_dir/$name.txt WORST_REPORT=$out_dir/$name.rpt \
       timeout $time_limit openroad -exit -no_init -threads "$threads" scripts/worst_paths.tcl \
@@ -95,5 +100,5 @@ for mode in $modes; do
   done
 done
 
-echo "worst_paths: done ($found)" | tee -a "$summary"
+echo "worst_paths: done ($(basename "$grade_sdc" .sdc), $found)" | tee -a "$summary"
 exit 0

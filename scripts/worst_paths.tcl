@@ -23,6 +23,9 @@ proc finish {passed detail} {
 if {[llength $corners] != 1} {
   finish 0 "one corner a session, CORNERS holds $corners"
 }
+if {![info exists ::cdeq_period]} {
+  finish 0 "no speed grade was read ahead of $sdc"
+}
 switch $check {
   setup   { set min_max max }
   hold    { set min_max min }

@@ -1,27 +1,30 @@
 # ============================================================================
-# cdeq_pair.toml : sign-off configuration of the test top
+# cdeq_pair.toml : sign-off configuration of the test top, 1.0 GHz grade
 # ============================================================================
 
 include = "signoff/cdeq_pair.limits.toml"
 design = "designs/cdeq_pair.json"
 
-# Pair build and slice hand-off folder, unless given with -D build=FOLDER or -D slice=FOLDER
+# Pair build, slice hand-off folder and the slice's sign-off run at this
+# grade, unless given with -D build=FOLDER, -D slice=FOLDER or -D slice_run=FOLDER
 [vars]
-build = "build/cdeq_pair"
-slice = "build/cdeq_slice/handoff"
+build     = "build/cdeq_pair"
+slice     = "build/cdeq_slice/handoff"
+slice_run = "build/signoff/slice_full"
 
 [files]
 synth = "$build/1_synth.v"
 odb   = "$build/final.odb"
 gds   = "$build/final.gds"
 
+# Modes, each after the grade's period
 [[mode]]
 name = "func"
-sdc  = ["constraints/cdeq_pair_func.sdc"]
+sdc  = ["constraints/cdeq_grade_1000.sdc", "constraints/cdeq_pair_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/cdeq_pair_shift.sdc"]
+sdc  = ["constraints/cdeq_grade_1000.sdc", "constraints/cdeq_pair_shift.sdc"]
 
 # Slice, hardened once and placed twice
 [[macro]]
@@ -31,6 +34,9 @@ gds  = "$slice/cdeq_slice.gds"
 # Sign-off reads one Liberty a corner: the late models at slow and typical,
 # where setup binds, and the early model at fast, where hold binds
 lib  = { slow = "$slice/cdeq_slice_SS.lib", typical = "$slice/cdeq_slice_TT.lib", fast = "$slice/cdeq_slice_FF_early.lib" }
+# Both grades' slice runs judge the same GDS, so the check of levels is
+# pointed at this grade's run rather than the newest one
+report = "$slice_run/report.json"
 
 # SRAMs inside each slice
 [[macro]]
@@ -60,7 +66,9 @@ reason = "the test bypass hands each reset pin to the slice's registers directly
 # scripts/pair_bumps.py.
 [power]
 workload = "test=workload"
-macro_mw.cdeq_slice = 74.5     # the slice's recorded sign-off power, which its Liberty lacks
+# The slice's power, which its Liberty lacks: its sign-off figure at this
+# grade on the closing trial of the layout (run R18, 74.41 mW)
+macro_mw.cdeq_slice = 74.4
 sources.VDD = [
   ["M9", 14.04, 4.72], ["M9", 14.04, 7.22], ["M9", 14.04, 9.72],
   ["M9", 14.04, 12.22], ["M9", 14.04, 14.72], ["M9", 57.24, 4.72],
@@ -226,13 +234,15 @@ load_ff    = 5
 # Each is planted in a copy of the project and its builds, and every command
 # runs on one thread, so that -j N keeps to N threads. The seam delay of the
 # flat timing fault is added by the constraints, because the seam nets are
-# joined by abutment and have no parasitics to damage.
+# joined by abutment and have no parasitics to damage. The flat timing runs
+# at this configuration's grade, with GRADE_SDC given as well as GRADE,
+# because the make that starts sign-off exports its own GRADE_SDC.
 
 # 1.5 ns on every southbound seam net, from a copy of the functional constraints
 [[fault]]
 name    = "pair_seam_delay"
 build   = "cat tests/faults/seam_delay.sdc >> constraints/cdeq_pair_func.sdc"
-command = "make pair-flat-timing PAIR_BUILD_DIR=$build PAIR_SLICE=$slice NUM_THREADS=1"
+command = "make pair-flat-timing PAIR_BUILD_DIR=$build PAIR_SLICE=$slice NUM_THREADS=1 GRADE=1000 GRADE_SDC=constraints/cdeq_grade_1000.sdc"
 says    = "seam north to south setup slack"
 needs   = ["$build/final.v", "$build/final.spef", "$slice/cdeq_slice.v", "$slice/cdeq_slice.spef"]
 release = true

@@ -1,3 +1,7 @@
+# ============================================================================
+# cdeq_slice.toml : sign-off configuration of the slice, 1.0 GHz grade
+# ============================================================================
+
 include = "signoff/cdeq_slice.limits.toml"
 design = "designs/cdeq_slice.json"
 
@@ -9,13 +13,14 @@ synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# Modes, each after the grade's period
 [[mode]]
 name = "func"
-sdc = ["constraints/cdeq_slice_func.sdc"]
+sdc = ["constraints/cdeq_grade_1000.sdc", "constraints/cdeq_slice_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cdeq_slice_shift.sdc"]
+sdc = ["constraints/cdeq_grade_1000.sdc", "constraints/cdeq_slice_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -85,6 +90,11 @@ load_ff = 5
 # planted only at a release, because they need a routed build and most take
 # minutes.
 #
+# The view, insertion and hand-off SDC checks run at this configuration's
+# grade. Their commands give GRADE_SDC as well as GRADE, because the make
+# that starts sign-off exports its own GRADE_SDC, which GRADE alone would not
+# replace.
+#
 # The scan and floorplan checks are called directly, because their make
 # targets depend on layout files that make would rebuild in a partial copy.
 # The scan faults go into the stitched database, since the fault script
@@ -137,7 +147,7 @@ release = true
 [[fault]]
 name    = "views_setup_arc"
 build   = "tclsh tests/faults/raise_setup_arc.tcl $build/views/cdeq_slice_SS.lib 'chain_n_sum[0]' 25"
-command = "make check-views BUILD_DIR=$build NUM_THREADS=1"
+command = "make check-views BUILD_DIR=$build NUM_THREADS=1 GRADE=1000 GRADE_SDC=constraints/cdeq_grade_1000.sdc"
 says    = "at chain_n_sum[0] (rise), 1 over 10 ps"
 needs   = ["$build/views/*"]
 release = true
@@ -155,8 +165,8 @@ release = true
 [[fault]]
 name    = "insertion_clock_root"
 build   = "tests/faults/spef_resistance.py $build/final.spef 50000 clk"
-command = "make check-insertion BUILD_DIR=$build NUM_THREADS=1"
-says    = "check_insertion: FAIL ("
+command = "make check-insertion BUILD_DIR=$build NUM_THREADS=1 GRADE=1000 GRADE_SDC=constraints/cdeq_grade_1000.sdc"
+says    = "above the limit of 350 ps"
 needs   = ["$build/final.odb", "$build/final.spef"]
 release = true
 
@@ -176,11 +186,19 @@ command = "make check-spares BUILD_DIR=$build NUM_THREADS=1"
 says    = "spare_01_nand2_0/A floats"
 needs   = ["$build/final.odb", "$build/5_spares.odb"]
 
-# FFT input budget of the hand-off SDC for func at SS raised by 10 ps
+# FFT input budget of the grade's hand-off SDC for func at SS raised by 10 ps
 [[fault]]
 name    = "handoff_sdc_budget"
-build   = "tests/faults/handoff_sdc_budget.sh $build"
-command = "make check-handoff-sdc BUILD_DIR=$build NUM_THREADS=1"
+build   = "tests/faults/handoff_sdc_budget.sh $build 1000"
+command = "make check-handoff-sdc BUILD_DIR=$build NUM_THREADS=1 GRADE=1000 GRADE_SDC=constraints/cdeq_grade_1000.sdc"
 says    = "func SS: fft input setup off by"
 needs   = ["$build/final.odb", "$build/final.spef", "$build/handoff/*"]
 release = true
+
+# regenerating of cdeq_regen registered a cycle late in the RTL, a shift that
+# the bench's status window and sign-off's equivalence both accept
+[[fault]]
+name    = "prove_regen_status_late"
+build   = "tests/faults/apply_sed.sh tests/faults/regen_status_late.sed rtl/cdeq_regen.sv"
+command = "make prove-equal BUILD_DIR=$build NUM_THREADS=1"
+says    = "FAIL, regenerating differs from the base"

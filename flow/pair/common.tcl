@@ -10,6 +10,9 @@ set flow_dir     [file dirname [file normalize [info script]]]
 
 source $platform_dir/liberty_suppressions.tcl
 
+# Speed grade: sets the compute period that the mode constraints read
+source $::env(GRADE_SDC)
+
 # Technology, cells and the slice abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {

@@ -11,16 +11,24 @@ endif
 PAIR_BUILD_DIR ?= build/cdeq_pair
 PAIR_SLICE     ?= $(HANDOFF_DIR)
 PAIR_CORNERS   ?= SS FF
-PAIR_SIGNOFF   ?= build/signoff/pair_full
 PAIR_STAMP_DIR  = $(PAIR_BUILD_DIR)/stamps
+
+# Sign-off configuration of one grade, with that grade's slice run. The
+# layout is built at the slice's layout grade, whichever grade sign-off judges.
+PAIR_CONFIG    ?= signoff/cdeq_pair_1100.toml
+PAIR_SLICE_RUN ?= $(SIGNOFF_DIR)/slice_1100_full
+PAIR_SIGNOFF   ?= $(SIGNOFF_DIR)/pair_1100_full
+PAIR_EARLY     ?= $(SIGNOFF_DIR)/$(basename $(notdir $(PAIR_CONFIG))).early
 
 PAIR_SLICE_VIEWS = $(PAIR_SLICE)/cdeq_slice.lef \
 	$(foreach corner,SS TT FF,$(PAIR_SLICE)/cdeq_slice_$(corner).lib \
 		$(PAIR_SLICE)/cdeq_slice_$(corner)_early.lib)
 PAIR_SDC      = constraints/cdeq_pair_func.sdc
-PAIR_COMMON   = flow/pair/common.tcl flow/pair/report.tcl $(PAIR_SDC) $(PAIR_SLICE_VIEWS)
+PAIR_COMMON   = flow/pair/common.tcl flow/pair/report.tcl $(LAYOUT_GRADE_SDC) $(PAIR_SDC) \
+	$(PAIR_SLICE_VIEWS)
 PAIR_SETTINGS = FLOW_HOME NUM_THREADS PAIR_CORNERS PAIR_SLICE
-PAIR_ENV      = PAIR_BUILD_DIR=$(PAIR_BUILD_DIR) PAIR_SLICE=$(PAIR_SLICE) PAIR_SDC=$(PAIR_SDC)
+PAIR_ENV      = PAIR_BUILD_DIR=$(PAIR_BUILD_DIR) PAIR_SLICE=$(PAIR_SLICE) GRADE_SDC=$(LAYOUT_GRADE_SDC) \
+	PAIR_SDC=$(PAIR_SDC)
 PAIR_OPENROAD = $(PAIR_ENV) CORNERS="$(PAIR_CORNERS)" \
 	openroad -exit -no_init -threads $(NUM_THREADS)
 
@@ -99,23 +107,31 @@ $(PAIR_BUILD_DIR)/layout_slices.png: $(PAIR_BUILD_DIR)/final.gds $(PAIR_STAMP_DI
 $(eval $(call stage_stamp,$(PAIR_STAMP_DIR)/picture_slices,$(PAIR_BUILD_DIR)/layout_slices.png,\
 	scripts/pair_picture.py,FLOW_HOME))
 
-# CI: the bench, and early sign-off on a netlist with the slice as a black box
+# CI: the bench, and early sign-off of both grades on a netlist with the
+# slice as a black box
 PAIR_CI_DIR ?= build/cdeq_pair_ci
 .PHONY: pair-ci-early
 pair-ci-early:
 	@mkdir -p $(PAIR_CI_DIR) $(PAIR_CI_DIR)/no_views
 	signoff run signoff/cdeq_pair.toml --only lock,design,bench,mutants,coverage \
-		--out build/signoff/ci_pair_function \
+		--out $(SIGNOFF_DIR)/ci_pair_function \
 		-D build=$(PAIR_CI_DIR) -D slice=$(PAIR_CI_DIR)/no_views -j $(NUM_THREADS)
 	PAIR_BUILD_DIR=$(PAIR_CI_DIR) yosys -c flow/pair/synth_ports.tcl -q -l $(PAIR_CI_DIR)/1_synth.log
+	signoff run signoff/cdeq_pair_1100.toml --early $(PAIR_CI_DIR)/1_synth.v \
+		--out $(SIGNOFF_DIR)/ci_pair_1100_early \
+		-D build=$(PAIR_CI_DIR) -D slice=$(PAIR_CI_DIR)/no_views -j $(NUM_THREADS)
 	signoff run signoff/cdeq_pair.toml --early $(PAIR_CI_DIR)/1_synth.v \
+		--out $(SIGNOFF_DIR)/ci_pair_early \
 		-D build=$(PAIR_CI_DIR) -D slice=$(PAIR_CI_DIR)/no_views -j $(NUM_THREADS)
 
-# Sign-off, early on the placed database and in full on the final one
+# Sign-off of one grade, early on the placed database and in full on the
+# final one
 pair-early: $(PAIR_BUILD_DIR)/3_place.odb
-	signoff run signoff/cdeq_pair.toml --early $(PAIR_BUILD_DIR)/3_place.odb \
+	signoff run $(PAIR_CONFIG) --early $(PAIR_BUILD_DIR)/3_place.odb \
+		--out $(PAIR_EARLY) \
 		-D build=$(PAIR_BUILD_DIR) -D slice=$(PAIR_SLICE) -j $(NUM_THREADS)
 
 pair-signoff: $(PAIR_BUILD_DIR)/final.gds
-	signoff run signoff/cdeq_pair.toml --out $(PAIR_SIGNOFF) \
-		-D build=$(PAIR_BUILD_DIR) -D slice=$(PAIR_SLICE) -j $(NUM_THREADS)
+	signoff run $(PAIR_CONFIG) --out $(PAIR_SIGNOFF) \
+		-D build=$(PAIR_BUILD_DIR) -D slice=$(PAIR_SLICE) -D slice_run=$(PAIR_SLICE_RUN) \
+		-j $(NUM_THREADS)

@@ -6,10 +6,15 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build_dir=${1:-build/cdeq_slice}
+if [ $# -ne 2 ]; then
+  echo "usage: tests/faults/handoff_sdc_budget.sh BUILD_DIR GRADE"
+  exit 1
+fi
+build_dir=$1
+grade=$2
 cd "$root"
 
-sdc=$build_dir/handoff/cdeq_slice_func_SS.sdc
+sdc=$build_dir/handoff/cdeq_slice_${grade}_func_SS.sdc
 marker="# FFT input budget moved 10 ps by tests/faults/handoff_sdc_budget.sh"
 
 if [ ! -f "$sdc" ]; then
