@@ -119,7 +119,7 @@ puts "clock gates moved to their registers: $icg_moves"
 # list, or the builder would take the net as built and skip it.
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_pin_y [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk -location [list 1.0 $clock_pin_y] \
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk -location [list 1.0 $clock_pin_y] \
   -buffer_name clk_port_buffer -net_name clk_tree
 set port_buffer [[lindex [[$block findNet clk] getITerms] 0] getInst]
 set clock_net [[$port_buffer findITerm Y] getNet]
@@ -129,11 +129,14 @@ with_channel_open {
 }
 
 # Clock tree
-# The wire estimate is M5 (read_constraints), which carries the tree.
+# The wire estimate is M5 (read_constraints), which carries the tree. The
+# tree is built of SLVT buffers: with LVT ones the latest clk arrival at SS
+# reached 344.1 ps of the 350 ps insertion limit (run R18), and SLVT took
+# the tree's latest arrival from 302.6 to 264.9 ps on the same placement.
 set_dont_use $dont_use_cells
-set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_L \
+  -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list $clock_buffer \
   -sink_clustering_enable \
   -apply_ndr none \
