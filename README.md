@@ -271,15 +271,16 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off tool's lock, design and bench checks with mutants and coverage, the flow through scan stitching and the spare cells after global placement, `signoff run --early` on that database, the test top's bench, mutants and coverage and its early run on a netlist with the slice as a black box, the floorplan check, and the lock, design and bench checks of release 1.2 on the patched sources |
-| `make detail` | synthesis to detailed placement (`build/cdeq_slice/7_detail.odb`) |
-| `make gds views` | clock tree, routing, the post-route hold ECO, fill, `final.odb`, `final.gds` and the hand-off views |
-| `make handoff` | the hand-off folder `build/cdeq_slice/handoff`: GDS, LEF, Liberty at SS, TT and FF (late, and early for hold), netlist, SPEF, a self-contained SDC for each mode and corner, and a `MANIFEST` with the commit, the run name (`RUN`), the release (`RELEASE`) and a SHA-256 checksum of each file |
+| `make ci` | the test command: sign-off's lock, design and bench checks of `cdeq_slice_1100` with mutants and coverage, the flow through scan stitching and the spare cells after global placement at 908 ps, `signoff run --early` of both slice configurations on that database, the test top's bench, mutants and coverage at 1.0 GHz and the early runs of both test-top configurations on a netlist with the slice as a black box, and the floorplan and scan check |
+| `make detail` | synthesis to detailed placement (`build/cdeq_slice/7_detail.odb`) at the 1.1 GHz grade, which every layout stage uses |
+| `make gds views` | clock tree, routing, the post-route hold ECO, fill, `final.odb`, `final.gds` and the timing views |
+| `make handoff` | the hand-off folder `build/cdeq_slice/handoff`: GDS, LEF, Liberty at SS, TT and FF (late, and early for hold), netlist, SPEF, a self-contained SDC for each grade, mode and corner (`cdeq_slice_1100_func_SS.sdc` and so on), and a `MANIFEST` with the commit, the run name (`RUN`), the release (`RELEASE`), its base and both grades with their periods |
 | `make pair-gds` | the test top, built from the slice's hand-off folder (`PAIR_SLICE`), to `build/cdeq_pair/final.gds` |
-| `make eco-synth eco-handoff` | release 1.2: the patched sources and their reference netlist (`eco-synth`), then the spare cell patch, the held routing, and the final, GDS, view and hand-off stages on `build/cdeq_slice_eco` (`eco-handoff`, which builds the layout alone) |
-| `make eco-timing`, `make eco-checks`, `make eco-prove` | every endpoint of the ECO's database at every corner and mode, the own checks on it, and the proofs of the nets it uses |
-| `make signoff` | release 1.1 from a clean checkout to GDS, the release 1.2 ECO on it, the test top from release 1.2's hand-off folder, `signoff run` on each, and the project's own checks |
-| `make own-checks`, `make worst-paths` | the slice's own checks on a finished build, and the worst setup and hold paths of each mode |
+| `make own-checks GRADE=1100` | the slice's own checks on a finished build; `GRADE` (1100 or 1000) selects the grade of the view, insertion and hand-off SDC checks and never the layout |
+| `make pair-flat-timing GRADE=1000`, `make seam-drc` | the test top's flat timing at the grade's period, and its seam DRC |
+| `make prove-equal` | every RTL module changed since release 1.2's function was folded into the sources (commit 0927473) proven equal to it at its ports, cycle for cycle from reset |
+| `make signoff` | release 2.0 from a clean checkout: the slice to its hand-off folder, the test top from that folder, `signoff run` of all four configurations with `--record`, and every own check at each grade |
+| `make worst-paths GRADE=1100` | the worst setup and hold paths of each mode at the grade |
 
 Stages run with `NUM_THREADS=8`, and results repeat exactly only at a fixed
 thread count. A stage reruns only when the content of its inputs or one of its
