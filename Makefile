@@ -174,6 +174,9 @@ ci: $(BUILD_DIR)/5_spares.odb
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 RELEASE ?= 2.0
 endif
+# Nested makes keep the release, or the test top's make would write the
+# slice's manifest again without it
+export RELEASE
 
 # Clock tree to GDS and hand-off views
 include flow/backend.mk

@@ -186,6 +186,24 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 54,505
      - 6,820.0
+   * - R17, 908 ps trial
+     - GDS, views, hand-off, sign-off at 908 ps
+     - +21.5
+     - 0
+     - +11.1
+     - 0
+     - clean
+     - 53,028
+     - 6,667.2
+   * - R18, 908 ps trial
+     - GDS, views, hand-off, sign-off at both grades (908 ps figures)
+     - +30.3
+     - 0
+     - +12.9
+     - 0
+     - clean
+     - 52,933
+     - 6,659.6
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -236,3 +254,12 @@ the ECO of R15 on it with the same result, and built the test top from the
 ECO's hand-off folder. Two earlier starts stopped on faults of the project
 that only a clean checkout shows, and were fixed first. Its record is
 "Release 1.2, run R16".
+
+R17 and R18 are the trials of the 1.1 GHz grade at 908 ps on release 1.2's
+function, folded into the sources. R17 ran release 1.2's flow with the
+grade's constraints alone. R18 held ``test_mode`` at 0 in the layout stages
+and ended each scan chain beside its ``scan_out`` pin. Both came out on an
+outline smaller than release 1.2's, which the floorplan now fixes, and R18's
+clock tree reached 344.1 ps of the 350 ps insertion limit, which led to the
+SLVT tree. Their record is "1.1 GHz grade, trial runs R17 and R18".
+

@@ -754,6 +754,24 @@ foreach inst [$block getInsts] {
 }
 result cells_placed [expr {$unplaced_cells == 0}] "$unplaced_cells of $std_cells cells unplaced"
 
+# Supply pins of every instance on VDD and VSS
+set supply_pins 0
+set loose_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend loose_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {$supply_pins > 0 && [llength $loose_supplies] == 0}] \
+  "[llength $loose_supplies] of $supply_pins supply pins off VDD and VSS [lrange $loose_supplies 0 4]"
+
 # Follow each chain from scan_in through SI pins and buffers to scan_out
 set flops 0
 set scan_flops 0

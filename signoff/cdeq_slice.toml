@@ -143,6 +143,15 @@ says    = "FAIL  bank_orientation"
 needs   = ["$build/10_eco.odb"]
 release = true
 
+# One cell's VDD pin taken off its net in the database after the ECO
+[[fault]]
+name    = "floorplan_supply_loose"
+build   = "tests/faults/plant_odb.sh $build/10_eco.odb tests/faults/supply_loose.tcl"
+command = "BUILD_DIR=$build CHECK_DB=$build/10_eco.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
+says    = "FAIL  supplies"
+needs   = ["$build/10_eco.odb"]
+release = true
+
 # Setup arc of chain_n_sum[0] raised by 25 ps in the late SS view
 [[fault]]
 name    = "views_setup_arc"
