@@ -27,12 +27,13 @@ HANDOFF_SDC_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_M
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(grade)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_FILES = $(addprefix $(HANDOFF_SDC_DIR)/,$(HANDOFF_SDC_NAMES))
 
-.PHONY: cts groute droute eco fill final gds views handoff-sdc handoff
+.PHONY: cts groute droute eco drc fill final gds views handoff-sdc handoff
 
 cts:         $(BUILD_DIR)/8_cts.odb
 groute:      $(BUILD_DIR)/9_groute.odb
 droute:      $(BUILD_DIR)/10_droute.odb
 eco:         $(BUILD_DIR)/10_eco.odb
+drc:         $(BUILD_DIR)/10_drc.odb
 fill:        $(BUILD_DIR)/11_fill.odb
 final:       $(BUILD_DIR)/final.odb
 gds:         $(BUILD_DIR)/final.gds
@@ -70,8 +71,16 @@ $(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_droute.odb $(BUILD_DIR)/10_droute.spef 
 $(eval $(call stage_stamp,$(STAMP_DIR)/eco,$(BUILD_DIR)/10_eco.odb,\
 	$(BACKEND_COMMON) flow/eco.tcl,$(BACKEND_SETTINGS) ECO_HOLD_MARGIN_PS))
 
+# Nets routed again where sign-off's routing check found a marker that the
+# router's own check passed
+DRC_ECO_NETS ?= flow/drc_eco_nets.txt
+$(BUILD_DIR)/10_drc.odb: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/drc
+	DRC_ECO_NETS=$(DRC_ECO_NETS) $(BACKEND_OPENROAD) -log $(BUILD_DIR)/10_drc.log flow/drc_eco.tcl
+$(eval $(call stage_stamp,$(STAMP_DIR)/drc,$(BUILD_DIR)/10_drc.odb,\
+	$(BACKEND_COMMON) flow/drc_eco.tcl $(DRC_ECO_NETS),$(BACKEND_SETTINGS)))
+
 # Filler cells
-$(BUILD_DIR)/11_fill.odb: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/fill
+$(BUILD_DIR)/11_fill.odb: $(BUILD_DIR)/10_drc.odb $(STAMP_DIR)/fill
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/11_fill.log flow/fill.tcl
 $(eval $(call stage_stamp,$(STAMP_DIR)/fill,$(BUILD_DIR)/11_fill.odb,\
 	$(BACKEND_COMMON) flow/fill.tcl,$(BACKEND_SETTINGS)))
