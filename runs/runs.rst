@@ -204,6 +204,24 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 52,933
      - 6,659.6
+   * - R19, release 2.0
+     - GDS, views, hand-off, slice sign-off at both grades (one DRC marker)
+     - +22.5
+     - 0
+     - +14.4
+     - 0
+     - 1 marker
+     - 53,075
+     - 6,677.8
+   * - R20, release 2.0
+     - DRC ECO, GDS, views, hand-off, test top, sign-off at both grades
+     - +22.5
+     - 0
+     - +14.4
+     - 0
+     - clean
+     - 53,075
+     - 6,677.8
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -262,4 +280,9 @@ and ended each scan chain beside its ``scan_out`` pin. Both came out on an
 outline smaller than release 1.2's, which the floorplan now fixes, and R18's
 clock tree reached 344.1 ps of the 350 ps insertion limit, which led to the
 SLVT tree. Their record is "1.1 GHz grade, trial runs R17 and R18".
+
+R19 and R20 are release 2.0. R19 ran ``make signoff`` from an empty build
+folder at commit 48c3320 and stopped after the slices' sign-off on one M3
+corner-spacing marker. R20 ran it again at commit 195d65e in the same build,
+which adds the DRC ECO stage. Their record is "Release 2.0, runs R19 and R20".
 
