@@ -72,7 +72,8 @@ $(eval $(call stage_stamp,$(STAMP_DIR)/eco,$(BUILD_DIR)/10_eco.odb,\
 	$(BACKEND_COMMON) flow/eco.tcl,$(BACKEND_SETTINGS) ECO_HOLD_MARGIN_PS))
 
 # Nets routed again where sign-off's routing check found a marker that the
-# router's own check passed
+# router's own check passed. The stage is not part of the build: its net
+# list belongs to one layout, and fill reads the hold ECO's database.
 DRC_ECO_NETS ?= flow/drc_eco_nets.txt
 $(BUILD_DIR)/10_drc.odb: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/drc
 	DRC_ECO_NETS=$(DRC_ECO_NETS) $(BACKEND_OPENROAD) -log $(BUILD_DIR)/10_drc.log flow/drc_eco.tcl
@@ -80,7 +81,7 @@ $(eval $(call stage_stamp,$(STAMP_DIR)/drc,$(BUILD_DIR)/10_drc.odb,\
 	$(BACKEND_COMMON) flow/drc_eco.tcl $(DRC_ECO_NETS),$(BACKEND_SETTINGS)))
 
 # Filler cells
-$(BUILD_DIR)/11_fill.odb: $(BUILD_DIR)/10_drc.odb $(STAMP_DIR)/fill
+$(BUILD_DIR)/11_fill.odb: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/fill
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/11_fill.log flow/fill.tcl
 $(eval $(call stage_stamp,$(STAMP_DIR)/fill,$(BUILD_DIR)/11_fill.odb,\
 	$(BACKEND_COMMON) flow/fill.tcl,$(BACKEND_SETTINGS)))

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/backend_common.tcl
 
-read_db $build_dir/10_drc.odb
+read_db $build_dir/10_eco.odb
 
 # Filler cells
 # Plain fillers only, since decap cells placed after routing can break
