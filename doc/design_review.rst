@@ -270,9 +270,10 @@ The findings, their fixes and their coverage are listed below.
      - checked
      - None, the case is handled as interface 8.11 and spec 6.4 state.
        ``ROLE.end`` is still 1 in that cycle, so the update starts and
-       completes. On the third edge after the block start the residual is
-       registered as 2^31 - 1 and ``SATURATION.residual`` is set, with
-       ``ROLE.end`` already 0.
+       completes. With the block start on the pins in cycle ``b``, the
+       residual is registered as 2^31 - 1 by the edge that ends cycle
+       ``b + 3`` and ``SATURATION.residual`` is set, with ``ROLE.end``
+       already 0.
      - bench: saturation, role_end_update.
    * - T6
      - A slice that is not the head takes a sum of 2^31 - 256 and adds a

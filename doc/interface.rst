@@ -26,7 +26,8 @@ given in the Equalizer slice specification.
 ---------------------
 
 The clocks and resets are listed below. Both clocks must run while either
-reset is low, because the resets act on clock edges.
+reset is low, because the resets act on clock edges. ``clk_reg`` may stop
+while ``reg_req`` and ``reg_ack`` are low and neither reset is low.
 
 ==============  =====  ===  =======  ====  ===================================
 Port            Width  Dir  Clock    Edge  Meaning
@@ -55,8 +56,9 @@ Port            Width  Dir  Clock    Edge  Meaning
 2.3 Error input
 ---------------
 
-The error input carries the decision-directed error of the bins that the
-lanes sampled ``D`` cycles earlier.
+The error input carries the decision-directed error, the decision minus the
+equalized bin (``e = d - y``), of the bins that the lanes sampled ``D`` cycles
+earlier.
 
 ==============  =====  ===  =======  ====  ===================================
 Port            Width  Dir  Clock    Edge  Meaning
@@ -189,7 +191,8 @@ Step  Side        Event
                   ``reg_req``
 2     port        samples ``reg_req`` high on a ``clk_reg`` edge and captures
                   address, direction and data
-3     slice       performs the access in one ``clk`` cycle
+3     slice       performs the access in one ``clk`` cycle, at the same point
+                  of the handshake for every address
 4     port        raises ``reg_ack``, and for a read ``reg_rdata`` holds the
                   data
 5     requester   drops ``reg_req``
@@ -198,12 +201,15 @@ Step  Side        Event
 ====  ==========  ============================================================
 
 Address, direction and data must stay stable from step 1 until ``reg_ack`` is
-seen high. ``reg_rdata`` keeps the data of the last completed read, stays
-stable while ``reg_ack`` is high and is not changed by a write. A read returns
-the value held at the start of the ``clk`` cycle in which the access is
-performed. When neither domain is in reset and no abandoned transfer is open,
-``reg_ack`` rises within 8 ``clk_reg`` cycles of the edge that samples
-``reg_req`` high. Every request is acknowledged, including one to a reserved
+seen high. ``reg_rdata`` keeps the data of the last completed read, and
+changes only on the ``clk_reg`` edge that raises ``reg_ack`` for a read or
+when a reset clears it (section 9), so it stays stable while ``reg_ack`` is
+high and is not changed by a write. A read
+returns the value held at the start of the ``clk`` cycle in which the access
+is performed. When neither domain is in reset and no abandoned transfer is
+open, ``reg_ack`` rises within 8 ``clk_reg`` cycles of the edge that samples
+``reg_req`` high, and falls within 8 ``clk_reg`` cycles of the edge that
+samples it low. Every request is acknowledged, including one to a reserved
 address or a read-only register.
 
 6 Register map
@@ -452,10 +458,10 @@ drive the internal resets directly and these counts do not apply.
 ==============  =======================================  =====================
 Pin             Enters reset                             Leaves reset
 ==============  =======================================  =====================
-``rst_n``       ``reg_ack`` low from ``clk_reg`` edge    ``clk_reg`` side runs
-                ``g + 2``, compute registers cleared     from edge ``h + 2``,
-                from ``clk`` edge ``e + 18``             compute side from
-                                                         ``clk`` edge ``f + 2``
+``rst_n``       ``reg_ack`` low and ``reg_rdata`` zero   ``clk_reg`` side runs
+                from ``clk_reg`` edge ``g + 2``,         from edge ``h + 2``,
+                compute registers cleared from ``clk``   compute side from
+                edge ``e + 18``                          ``clk`` edge ``f + 2``
 ``rst_reg_n``   request flop, ``reg_ack`` and            runs from ``clk_reg``
                 ``reg_rdata`` cleared from ``clk_reg``   edge ``h + 2``
                 edge ``g + 2``

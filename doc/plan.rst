@@ -190,7 +190,8 @@ seeded for the first bin of the slice::
 One coefficient is produced each cycle in the order ``b = 0`` to 511, and a
 word is written to the shadow bank every 8 coefficients. A regeneration ends
 at most 640 cycles after the token that started it is received, seeding and
-pipeline included.
+pipeline included, so a block start 640 or more cycles after the token finds
+it done.
 
 4.5 Step limit
 --------------
@@ -231,7 +232,9 @@ where ``a`` is the active (old) and ``s`` the shadow (new) component and
 the west pins. A crossfade of contiguous blocks takes 1,024 cycles.
 
 The slice is busy while it is regenerating, armed (a token applied and its
-swap not yet made) or crossfading.
+swap not yet made) or crossfading, and in the cycle of the block start that
+makes the swap or exchanges the banks, so a token on the south pins in that
+cycle is not applied.
 
 5 Correlator
 ============
@@ -314,6 +317,9 @@ Each counted sample gives::
    s = e_Q*y_I - e_I*y_Q       (21 bits)
    w = (k*k) >> 10             (k = base + b, w up to 65,536)
    product = s*w
+
+The base is the live base held in the cycle of the error. A token applied
+from the south pins in cycle ``t`` makes its base live from cycle ``t + 2``.
 
 The products are added into a 48-bit window accumulator that saturates. A
 lane adds at most 2^35 a cycle, so a 64-cycle window with one lane stays
@@ -422,32 +428,40 @@ whose count is a multiple of 64 it updates::
    rshift_round(x, g) = g == 0 ? x : sign(x) * ((|x| + 2^(g-1)) >> g)
 
 clears the integrator and marks a periodic token due. A sum that leaves the
-hop in the same cycle goes into the cleared integrator. The gain ``g`` is 0 to
+hop in the same cycle goes into the cleared integrator. The residual of an
+update whose block start is on the pins in cycle ``b`` is registered by the
+edge that ends cycle ``b + 3``. The gain ``g`` is 0 to
 63, and a new gain is used from the next update. One update period is 64
 blocks (4,096 cycles for contiguous blocks), and 64 sums of at most 2^31 fit
 the integrator.
 
 From release 1.2, a residual that is clamped sets ``SATURATION.residual`` on
 the edge that registers it. Updates start only at a block start in the end
-role, so the bit is set only by them. The residual is registered two cycles
-after the block start, and an update that has started when ``ROLE.end`` is
-cleared completes and can still set the bit.
+role, so the bit is set only by them. An update that has started when
+``ROLE.end`` is cleared completes and can still set the bit.
 
 6.5 Token pacing
 ----------------
 
-The end launches one token in a cycle in which a token is due (a periodic
-token or a queued commit) and all of the following hold:
+The end launches one token in the first cycle ``T`` for which all of the
+following hold:
 
-* the end is configured,
-* it has not been busy in any of the previous 64 cycles,
-* at least 2,111 cycles have passed since its compute reset ended,
+* a token was due in cycle ``T - 1``, a periodic token from the fourth cycle
+  after its update's block start and a queued commit from the second cycle
+  after its command was performed,
+* the end was configured in cycle ``T - 1``,
+* it was not busy in cycles ``T - 64`` to ``T - 1``,
+* at least 2,111 cycles have passed since its compute reset ended, counted
+  from the cycle that ``clk`` edge ``f + 2`` ends (interface, section 9.1),
 * at least 2,175 cycles have passed since its previous launch, counted
   independently of its own swap state.
 
-The token carries the current residual, count 1,023 and the commit number.
-One launch clears both the periodic due and a queued commit. The end receives
-its own token in the launch cycle like any other slice.
+The token carries count 1,023, the commit number and the residual held in
+cycle ``T - 1``. A token launched in cycles ``b + 1`` to ``b + 4`` of an
+update whose block start is on the pins in cycle ``b`` therefore carries the
+previous residual, and the update's periodic token stays due. One launch
+clears both the periodic due and a queued commit. The end receives its own
+token in the launch cycle like any other slice.
 
 The figures are derived as follows. The last slice to swap does so at the
 first block start at or after ``T + 1,023``, which is at most 63 cycles later,
@@ -461,14 +475,21 @@ of 4,096 cycles is longer than the spacing, so periodic tokens are not
 delayed in steady state. Every receiver is therefore idle when a token
 arrives, and the dropped count stays at zero in a consistent chain.
 
+A chain is consistent when every slice receives a block start every 64
+cycles, and the slices of one polarization in the same cycle. A slice whose
+blocks run longer can still be crossfading when the next token arrives, and
+drops it (interface, section 8.2). If that token carried a commit, the slice
+copies its pending registers at the next token that it applies.
+
 6.6 Pending registers and commit number
 ---------------------------------------
 
 Bulk curvature and base bin are written to pending registers. They become
 live in a slice when it applies a token whose commit number differs from the
-last one it applied, or its first token after a compute reset. Every slice
-therefore copies the same values from one token and swaps to them on the same
-block, so the bin path never runs on two bulk values.
+last one it applied, or its first token after a compute reset. In a
+consistent chain (section 6.5) every slice therefore copies the same values
+from one token and swaps to them on the same block, so the bin path never
+runs on two bulk values.
 
 A write of 1 to the commit bit of the command register of the end queues a
 commit, when none is queued or in flight, and sets ``commit_busy``. The launch
