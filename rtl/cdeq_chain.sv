@@ -80,6 +80,11 @@ module cdeq_chain (
   logic [10:0] token_op_count;
   logic [3:0]  token_op_commit;
 
+  logic        role_head_sampled;
+  logic        enable_sampled;
+  logic [31:0] bulk_sampled;
+  logic [4:0]  base_sampled;
+
   logic        first_token;
   logic        copy;
   logic [31:0] bulk_select;
@@ -103,9 +108,18 @@ module cdeq_chain (
     sum_in <= chain_n_sum;
   end
 
+  // Role of the pin cycle that the input registers stand for
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      role_head_sampled <= 1'b0;
+    end else begin
+      role_head_sampled <= role_head;
+    end
+  end
+
   // The head starts a wave of sum zero at each block start
-  assign wave = role_head ? block_start : sum_in_valid;
-  assign wave_sum = role_head ? 32'd0 : sum_in;
+  assign wave = role_head_sampled ? block_start : sum_in_valid;
+  assign wave_sum = role_head_sampled ? 32'd0 : sum_in;
   assign window_close = wave;
 
   // Saturating add of the closed window
@@ -192,13 +206,28 @@ module cdeq_chain (
   // Token reception
   // ==========================================================================
 
-  assign apply = token_valid & enable & ~busy;
-  assign drop = token_valid & enable & busy;
+  // Registers as held in the cycle that the token was on the south pins, so
+  // that a write performed in that cycle counts from the next token
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_sampled <= 1'b0;
+    end else begin
+      enable_sampled <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bulk_sampled <= bulk_pending;
+    base_sampled <= base_pending;
+  end
+
+  assign apply = token_valid & enable_sampled & ~busy;
+  assign drop = token_valid & enable_sampled & busy;
 
   // Pending copy on a new commit number or the first token after reset
   assign copy = first_token | (token_commit != last_commit);
-  assign bulk_select = copy ? bulk_pending : bulk_live;
-  assign apply_base = copy ? base_pending : base_live;
+  assign bulk_select = copy ? bulk_sampled : bulk_live;
+  assign apply_base = copy ? base_sampled : base_live;
   assign apply_count = token_count;
 
   // Regeneration target

@@ -40,6 +40,9 @@ module cdeq_loop_filter (
   logic [39:0] integrator_term;
   logic [40:0] integrator_wide;
   logic [5:0]  block_count;
+  logic        role_end_sampled;
+  logic        sum_sampled_valid;
+  logic [31:0] sum_sampled;
   logic        update;
 
   logic        update_biased;
@@ -80,11 +83,27 @@ module cdeq_loop_filter (
     end
   end
 
-  assign update = role_end & block_start & (block_count == 6'd63);
+  // Role and sum of the pin cycle that the registered block start stands for
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      role_end_sampled <= 1'b0;
+      sum_sampled_valid <= 1'b0;
+    end else begin
+      role_end_sampled <= role_end;
+      sum_sampled_valid <= role_end & sum_valid;
+    end
+  end
 
-  // A sum arriving in the update cycle starts the new integration
+  always_ff @(posedge clk) begin
+    sum_sampled <= sum;
+  end
+
+  assign update = role_end_sampled & block_start & (block_count == 6'd63);
+
+  // A sum leaving the hop in the cycle of the update's block start starts
+  // the new integration
   assign integrator_base = update ? 40'd0 : integrator;
-  assign integrator_term = (role_end & sum_valid) ? {{8{sum[31]}}, sum} : 40'd0;
+  assign integrator_term = sum_sampled_valid ? {{8{sum_sampled[31]}}, sum_sampled} : 40'd0;
   assign integrator_wide = {integrator_base[39], integrator_base} + {integrator_term[39], integrator_term};
 
   always_ff @(posedge clk) begin
