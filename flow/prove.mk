@@ -9,8 +9,16 @@ PROVE_DIR     ?= $(BUILD_DIR)/prove
 PROVE_TIMEOUT ?= 1800
 PROVE_DEPTH   ?= 12
 
+# The chain and the loop filter take the register values and the chain sum of
+# the pin cycle that each registered block start, wave and token stands for,
+# so their ports differ from the base in those cycles on purpose (Equalizer
+# slice specification, sections 6.2 to 6.4). They leave the proof, and every
+# other module must still be equal.
+PROVE_INTENDED ?= cdeq_chain cdeq_loop_filter
+
 PROVE = scripts/prove_equal.sh --base $(PROVE_BASE) --threads $(NUM_THREADS) \
-	--timeout $(PROVE_TIMEOUT) --depth $(PROVE_DEPTH)
+	--timeout $(PROVE_TIMEOUT) --depth $(PROVE_DEPTH) \
+	$(foreach module,$(PROVE_INTENDED),--intended $(module))
 
 .PHONY: prove-equal prove-equal-fault
 

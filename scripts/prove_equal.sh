@@ -13,6 +13,7 @@ threads=4
 time_limit=1800
 depth=12
 reset_cycles=1
+intended=()
 fault=0
 
 fail() {
@@ -22,13 +23,15 @@ fail() {
 
 usage() {
   echo "usage: scripts/prove_equal.sh --base COMMIT --out DIR [--threads N] [--timeout S] [--depth N]"
-  echo "                              [--reset-cycles N] [--fault]"
+  echo "                              [--reset-cycles N] [--intended MODULE]... [--fault]"
   echo "  --base          commit whose modules are the reference (default \$PROVE_BASE)"
   echo "  --out           work folder"
   echo "  --threads       solver processes at once (default 4)"
   echo "  --timeout       seconds for the proofs of one module in one place (default 1800)"
   echo "  --depth         steps of the bounded and inductive proofs of the miter (default 12)"
   echo "  --reset-cycles  clock cycles that the reset inputs are held at the start (default 1)"
+  echo "  --intended      a module whose function changes on purpose: it must differ from the"
+  echo "                  base, and it is left out of the proofs (repeat for each module)"
   echo "  --fault         register cdeq_regen.regenerating a cycle late in a copy and expect a FAIL"
 }
 
@@ -41,6 +44,7 @@ while [ $# -gt 0 ]; do
     --timeout)      time_limit=${2:-}; shift ;;
     --depth)        depth=${2:-}; shift ;;
     --reset-cycles) reset_cycles=${2:-}; shift ;;
+    --intended)     [ -n "${2:-}" ] || fail "--intended needs a module"; intended+=("$2"); shift ;;
     --fault)        fault=1 ;;
     --help)         usage; exit 0 ;;
     *)              usage; fail "unknown argument $1" ;;
@@ -161,8 +165,24 @@ for file in "$out"/modules/gate/*.sv; do
   [ -f "$out/modules/gold/$name.sv" ] || added+=("$name")
 done
 
+# Modules changed on purpose leave the proofs. Each must still be a changed
+# module, so that a stale entry can't hide a later edit elsewhere.
+kept=()
+for name in "${changed[@]}"; do
+  [[ " ${intended[*]} " == *" $name "* ]] || kept+=("$name")
+done
+for name in "${intended[@]}"; do
+  [[ " ${changed[*]} " == *" $name "* ]] \
+    || fail "$name is listed as changed on purpose but does not differ from $base_hash"
+done
+if [ ${#intended[@]} -gt 0 ]; then
+  echo "prove_equal: changed on purpose, not proven: ${intended[*]}"
+fi
+changed=("${kept[@]}")
+
 if [ ${#changed[@]} -eq 0 ] && [ ${#added[@]} -eq 0 ] && [ ${#removed[@]} -eq 0 ]; then
-  echo "prove_equal: PASS, 0 modules changed against base $base_hash" | tee "$out/summary.txt"
+  echo "prove_equal: PASS, 0 modules changed against base $base_hash" \
+    "besides ${#intended[@]} changed on purpose (${intended[*]:-none})" | tee "$out/summary.txt"
   exit 0
 fi
 echo "prove_equal: modules changed against base $base_hash: ${#changed[@]} (${changed[*]:-none})"
