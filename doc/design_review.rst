@@ -274,7 +274,8 @@ The findings, their fixes and their coverage are listed below.
        residual is registered as 2^31 - 1 by the edge that ends cycle
        ``b + 3`` and ``SATURATION.residual`` is set, with ``ROLE.end``
        already 0.
-     - bench: saturation, role_end_update.
+     - bench: regport+saturation and launch (``ROLE.end`` cleared in the
+       cycle of the 64th block start).
    * - T6
      - A slice that is not the head takes a sum of 2^31 - 256 and adds a
        contribution of 255, then one of 256.
@@ -461,3 +462,56 @@ listed below.
      - the testbench's ``test=reset_compute`` at 0.908 ns in the release
        run.
 
+
+5 Findings on pin-cycle timing
+==============================
+
+Three faults of one cause were found by simulation at the ports of the slice
+of release 2.0 at both grades. Logic that acts on the registered copy of a
+pin event (a block start, a wave or a token) used the register values and
+the chain outputs of the cycle after that event. They are repaired in
+release 2.1, and each case fails on release 2.0's RTL in the testbench run
+named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A ``ROLE`` write that changes both bits switched the head's waves in
+       the cycle of the write and the end's tokens in the cycle after it.
+       With the write performed in the cycle of the end's 64th block start,
+       the update of that block start did not start, against spec 6.2 and
+       interface 8.11.
+     - medium
+     - The head's wave select and the update trigger take the role of the
+       pin cycle of the block start or wave, one register behind the role
+       register (spec 6.2).
+     - bench: chain_roles (ROLE sweep with a wave and a token every cycle),
+       regport+saturation and launch (``ROLE.end`` cleared in the cycle of
+       the update's block start).
+   * - P2
+     - A token on the south pins in the cycle of a ``CONTROL.enable`` write
+       was applied, and one in the cycle of a ``BULK`` or ``BASE`` write
+       copied the new value, against interface 6 and 8.1.
+     - medium
+     - The apply decision and the pending copy take ``enable``, the pending
+       bulk and the pending base of the token's pin cycle (spec 6.3).
+     - bench: commit (tokens at offsets from the write, with the
+       ``ROLE.end`` control), delay_change (the ``DELAY`` control).
+   * - P3
+     - A sum that left the end's hop in the cycle of an update's block start
+       was counted in that update, not in the cleared integrator. In a
+       contiguous chain of 64 hops every head wave leaves the end's hop in
+       such a cycle.
+     - high
+     - The integrator adds the sum of the cycle before, so the update that
+       its registered block start triggers clears the integrator ahead of
+       the sum of the block start's own cycle (spec 6.4).
+     - bench: launch (one wave leaving in the update's cycle, the first
+       token carrying 0).
