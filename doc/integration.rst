@@ -38,17 +38,14 @@ Grade    ``clk``   Constraints                              Liberty models
 The abstract, layout, netlist, parasitics and Liberty models are the same
 files at both grades (section 9).
 
-Measured figures come from run R14, release 1.1, at 1.0 GHz, which is
-``make signoff`` from a clean checkout. The checkout was cloned at commit bf09813 and brought
-forward to commit 1b6302a while the slice was in its ECO stage. The two
-commits differ only in documents and in the sign-off record, so every design
-and flow file is the same. R14 builds the slice and its hand-off folder, and
-then the test top ``cdeq_pair`` from that folder alone. Run R13 built the
-slice by the same flow from the same inputs. Its final netlist, DEF, abstract
-and timing models are identical to those of R14, and its parasitics differ
-only in their date line, so the slice figures measured on R13's database
-stand for R14. The run is named with each figure.
-Figures that rest on the typical-only SRAM views are marked as estimates.
+Measured figures come from run R22, release 2.1, which is ``make signoff``
+from a clean checkout at commit 59964e6 with an empty build folder. R22
+builds the slice and its hand-off folder at the 1.1 GHz grade, then the test
+top ``cdeq_pair`` from that folder alone, and signs both off at both grades.
+Figures that sign-off does not report were measured on R22's databases in
+OpenROAD, one session a corner. A figure is given for each grade where the
+grade changes it. Figures that rest on the typical-only SRAM views are marked
+as estimates.
 
 2 Placement and abutment
 ========================
@@ -86,7 +83,7 @@ north or south edge, 81 on each. They run from x = 10 um eastward on M5
 tracks clear of the M5 supply straps, 0.384 um apart, with a wider step where
 a strap passes. Every north pin has its partner on the south edge at the same
 offset, layer and width, so ``chain_s_*`` of one slice lands on ``chain_n_*``
-of the slice below. The table below gives the pins of the abstract of run R14
+of the slice below. The table below gives the pins of the abstract of run R22
 by bus, as runs of evenly spaced pins. Offsets are pin centres from the
 slice's west edge.
 
@@ -103,15 +100,12 @@ neighbour, except the chain pins, which meet. The M8 straps stay at least
 continue across the seam.
 
 Sign-off's DRC of the test top runs the platform's deck on a random draw of
-97 of the die's 484 windows of 10 um. Six draws on the test top of run R10,
-with the default seed and seeds 2 to 6, found no marker outside the classes
-that stock blocks break and covered 21 of the 44 windows along the seam (run
-record "DRC along the seam of the test top"). ``make seam-drc`` covers the
-whole seam. It runs the same deck on a strip one window high on each side of
-the seam and on the strip's two halves, and fails on any marker of the strip
-that neither half repeats, which only the abutment can cause. On the test
-top of run R14 it passed, every marker of the seam band being repeated in a
-half strip (run record "Release 1.1, run R14").
+97 of the die's 484 windows of 10 um, so it covers only part of the 44
+windows along the seam. ``make seam-drc`` covers the whole seam. It runs the
+same deck on a strip one window high on each side of the seam and on the
+strip's two halves, and fails on any marker of the strip that neither half
+repeats, which only the abutment can cause. On the test top of run R22 it
+passed, every marker of the seam band being repeated in a half strip.
 
 3 Routing over the slice
 ========================
@@ -137,7 +131,7 @@ M9        everything outside the supply pins    nothing
 
 The reserved tracks are every third M7 track, evenly interleaved, and they
 line up through a column and across columns whose origins keep the 8.64 um
-grid. The final DEF of run R14 has no M7 wire or via on them and none in the
+grid. The final DEF of run R22 has no M7 wire or via on them and none in the
 seam strips, and the abstract leaves them open from edge to edge, so the top
 can carry M7 nets across the seams of a column. The test top uses M8 and
 M9 over the slices for its own grid (Equalizer slice specification,
@@ -178,24 +172,27 @@ and the top keeps 1.0% from its bumps to those pins (Equalizer slice
 specification, section 12.5). The shares are the same at both grades. At
 1.0 GHz the analysis assumes 5.0 mW for each ``fakeram7_64x256`` and 3.0 mW
 for each ``fakeregfile_128x64``, and at 1.1 GHz 5.5 mW and 3.3 mW, since the
-SRAM power scales with the clock. The drops measured at 1.0 GHz are given
-below.
+SRAM power scales with the clock. The drops that sign-off measured on run
+R22 are given below.
 
-=========================  ======  =====  =====  ================
-Level                      Share   VDD    VSS    Run
-=========================  ======  =====  =====  ================
-Slice, from its M9 pins    1.0%    0.71%  0.63%  R14 sign-off
-Test top, from its bumps   1.0%    0.37%  0.53%  R14 pair sign-off
-=========================  ======  =====  =====  ================
+=========================  ======  =======  =====  =====
+Level                      Share   Grade    VDD    VSS
+=========================  ======  =======  =====  =====
+Slice, from its M9 pins    1.0%    1.1 GHz  0.85%  0.70%
+Slice, from its M9 pins    1.0%    1.0 GHz  0.77%  0.63%
+Test top, from its bumps   1.0%    1.1 GHz  0.41%  0.58%
+Test top, from its bumps   1.0%    1.0 GHz  0.37%  0.53%
+=========================  ======  =======  =====  =====
 
-The test top's figures are estimates, since sign-off applies each slice's
-power at one node near its centre, at the 74.5 mW recorded for the slice of
-release 1.0, itself an estimate on the typical-only SRAM views. Its bumps are
-12 um pads, each centred on one M9 strap of its net, with VDD and VSS
-alternating along every row and the rows 24.3 um apart through each slice's
-centre. The slice's own sign-off reads 75.0 mW on run R14. A top that feeds a
-column must hold its own drop to the M9 pins within 1.0% with every slice
-drawing its power at the grade's clock.
+The slice's sign-off reads 83.76 mW at 1.1 GHz and 76.16 mW at 1.0 GHz on
+run R22, estimates on the typical-only SRAM views. The test top's figures are
+estimates too, since sign-off applies each slice's power at one node near its
+centre, at the slice's figure of its grade from the trial build of the same
+layout, run R21 (83.8 and 76.2 mW). Its bumps are 12 um pads, each centred on
+one M9 strap of its net, with VDD and VSS alternating along every row and the
+rows 24.3 um apart through each slice's centre. A top that feeds a column
+must hold its own drop to the M9 pins within 1.0% with every slice drawing
+its power at the grade's clock.
 
 5 Clocks
 ========
@@ -206,73 +203,74 @@ drawing its power at the grade's clock.
 ``clk`` (908 ps at 1.1 GHz, 1,000 ps at 1.0 GHz) and ``clk_reg`` (250 MHz,
 asynchronous to ``clk``) enter on the west edge, ``clk`` at its middle, with the resets and test controls near
 them. These pins are listed below. Each is 0.024 um wide and 0.24 um deep on
-M4, and its capacitance is read from the views of run R14.
+M4, and its capacitance is read from the views of run R22.
 
 =============  ===========  ==================================
 Pin            y centre um  Capacitance SS / TT / FF fF
 =============  ===========  ==================================
-``clk``        49.692       2.48 / 2.66 / 2.93
-``rst_n``      69.612       1.22 / 1.26 / 1.30
-``test_mode``  73.692       1.41 / 1.44 / 1.49
-``scan_en``    73.932       1.28 / 1.36 / 1.50
-``rst_reg_n``  74.172       1.30 / 1.33 / 1.38
-``clk_reg``    74.412       7.34 / 7.70 / 8.26
+``clk``        49.692       2.52 / 2.71 / 3.01
+``rst_n``      69.612       1.37 / 1.40 / 1.45
+``test_mode``  73.692       4.03 / 4.26 / 4.64
+``scan_en``    73.932       1.16 / 1.24 / 1.37
+``rst_reg_n``  74.172       1.43 / 1.46 / 1.51
+``clk_reg``    74.412       6.63 / 7.02 / 7.62
 =============  ===========  ==================================
 
 5.2 Insertion delay
 -------------------
 
 Every slice has the same clock tree. Its insertion delay was measured on the
-extracted slice of run R14 in OpenROAD, one session a corner, with the
+extracted slice of run R22 in OpenROAD, one session a corner, with the
 functional constraints and propagated clocks. The constraints drive each
 clock pin from a ``BUFx2_ASAP7_75t_R`` and derate by 5% (early 0.95, late
 1.05). The arrivals at the register clock pins are given below in ps. The
 mean is the average over the registers of the midpoint between each
 register's early and late arrival, and the port budgets of section 6 count
-from it. The SRAM clock pins rest on the typical-only SRAM views and are
-estimates.
+from it. The arrivals do not depend on the grade. The SRAM clock pins rest
+on the typical-only SRAM views and are estimates.
 
 ======  ===========  =====  ==============  ==============  ==============
 Corner  Clock        Mean   Late,           Late,           Early,
                             registers       SRAMs           registers
 ======  ===========  =====  ==============  ==============  ==============
-SS      ``clk``      273.2  259.0 to 316.5  314.9 to 326.0  218.1 to 272.6
-TT      ``clk``      210.2  194.6 to 248.5  240.8 to 251.9  165.4 to 214.2
-FF      ``clk``      173.9  158.1 to 209.2  197.9 to 210.8  135.2 to 180.7
-SS      ``clk_reg``  145.0  123.8 to 193.9  none            104.5 to 161.9
-TT      ``clk_reg``  104.4   89.6 to 138.1  none             76.0 to 116.3
-FF      ``clk_reg``   81.7   70.3 to 107.0  none             60.1 to  90.9
+SS      ``clk``      246.1  235.7 to 283.5  280.8 to 290.7  199.1 to 244.1
+TT      ``clk``      196.9  182.5 to 230.4  223.5 to 231.5  155.7 to 198.7
+FF      ``clk``      170.8  154.7 to 202.6  192.5 to 199.7  132.9 to 175.3
+SS      ``clk_reg``  126.1  105.5 to 171.0  none             89.1 to 142.9
+TT      ``clk_reg``   93.2   78.4 to 124.9  none             66.7 to 105.4
+FF      ``clk_reg``   76.2   64.3 to 101.0  none             55.3 to  86.1
 ======  ===========  =====  ==============  ==============  ==============
 
-The ``clk`` tree has 4,785 register sinks and 6 SRAM sinks, and the
+The ``clk`` tree has 4,861 register sinks and 6 SRAM sinks, and the
 ``clk_reg`` tree 77 register sinks. The register sinks of ``clk`` include the
 116 spare flops of the 58 spare cell clusters (Equalizer slice specification,
 section 11.7), which count in the mean and the ranges like any other
-register. The latest arrival at SS is 326.0 ps against the specification's
-350 ps, a limit that holds at both grades.
+register. The latest arrival at SS is 290.7 ps, at an SRAM, against the
+specification's 350 ps, a limit that holds at both grades. The latest at a
+register is 283.5 ps.
 
 The views carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, the same in the late and the
 early view of a corner. They are the earliest early and the latest late
 arrival over every register and SRAM clock pin, with an ideal edge at the pin
-and no derate. Measured that way on run R14, the arrivals agreed with the
+and no derate. Measured that way on run R22, the arrivals agreed with the
 arcs to 0.01 ps. The rise arcs are given below in ps, with the mean arrival
 for an ideal edge beside them. The maximum of ``clk`` ends on an SRAM clock
-pin at every corner and is an estimate.
+pin at SS and TT, where it is an estimate, and on a register at FF.
 
 ======  ===============  ===============  ====================
 Corner  ``clk``          ``clk_reg``      Mean, ideal edge
         min / max        min / max        ``clk`` / ``clk_reg``
 ======  ===============  ===============  ====================
-SS      217.1 / 294.8    74.8 / 144.0     258.7 / 106.7
-TT      165.8 / 229.6    57.4 / 105.5     200.7 /  79.9
-FF      136.3 / 193.5    47.8 /  84.4     167.1 /  65.0
+SS      198.0 / 262.4    64.1 / 128.5     232.8 /  93.8
+TT      156.1 / 210.9    51.1 /  96.9     188.0 /  72.4
+FF      134.1 / 186.1    44.7 /  80.9     164.4 /  61.7
 ======  ===============  ===============  ====================
 
 The insertion grows with the transition at the pin, which the scalar arcs do
-not model. At SS the mean of ``clk`` is 273.2 ps behind a ``BUFx2`` and
-258.7 ps behind an ideal edge, and that of ``clk_reg``, whose pin load is
-7.3 fF, 145.0 against 106.7 ps. The top must drive each clock pin with a strong
+not model. At SS the mean of ``clk`` is 246.1 ps behind a ``BUFx2`` and
+232.8 ps behind an ideal edge, and that of ``clk_reg``, whose pin load is
+6.6 fF, 126.1 against 93.8 ps. The top must drive each clock pin with a strong
 buffer close to it and confirm the result in flat timing.
 
 5.3 Balancing the top's tree
@@ -294,34 +292,40 @@ and the port budgets.
 The test top feeds both slices from one ``BUFx12f_ASAP7_75t_R`` root per clock,
 4 um from its west edge and halfway between the two pins, without a tree
 builder. Its arrivals at the slice pins after extraction are given below,
-late at SS and early at FF (run R14).
+late at SS and early at FF (run R22). The late arrivals of ``clk`` at FF are
+31.7 ps at ``u_north`` and 28.4 ps at ``u_south``.
 
 =============  ===============  ===============
 Pin            ``u_north``      ``u_south``
 =============  ===============  ===============
-``clk``        53.4 / 27.3 ps   50.1 / 24.3 ps
-``clk_reg``    79.7 / 42.2 ps   78.2 / 41.0 ps
+``clk``        53.5 / 27.4 ps   50.2 / 24.4 ps
+``clk_reg``    78.3 / 41.3 ps   76.8 / 40.1 ps
 =============  ===============  ===============
 
 The worst chain paths across its seam in the flat timing of both slices'
-netlists and parasitics at 1.0 GHz are given below (run R14,
-``make pair-flat-timing``).
+netlists and parasitics are given below for each grade (run R22,
+``make pair-flat-timing``). Hold does not depend on the grade.
 
-=====================================  ===========  ==========
-Path                                   Setup, SS    Hold, FF
-=====================================  ===========  ==========
-``u_north`` sums south to ``u_south``  +466.4 ps    +90.8 ps
-``u_south`` tokens north to            +554.3 ps    +65.7 ps
+=====================================  ===========  ===========  ==========
+Path                                   Setup, SS,   Setup, SS,   Hold, FF
+                                       1.1 GHz      1.0 GHz
+=====================================  ===========  ===========  ==========
+``u_north`` sums south to ``u_south``  +455.0 ps    +547.0 ps    +96.0 ps
+``u_south`` tokens north to            +477.9 ps    +569.9 ps    +69.4 ps
 ``u_north``
-=====================================  ===========  ==========
+=====================================  ===========  ===========  ==========
 
 These figures already hold the spread of the chain registers inside each
-slice. At FF the registers behind the chain inputs see ``clk`` 188.6 to
-196.6 ps late and those behind the chain outputs 162.0 to 169.5 ps early
-(run R14). The northward hold margin of 65.7 ps bounds the top's skew, so at
-FF the late arrival at the ``clk`` pin of any slice must stay less than 65 ps
-after the early arrival at the ``clk`` pin of either neighbour. Setup leaves
-far more room.
+slice. At FF the registers behind the chain inputs see ``clk`` 181.4 to
+190.1 ps late and those behind the chain outputs 158.2 to 165.0 ps early
+(run R22). The northward hold margin of 69.4 ps binds. It was measured with
+the test top's own skew between the two pins at FF, the late arrival at
+``u_north`` 7.3 ps after the early arrival at ``u_south``, so the margin with
+no skew between the pins is 76.7 ps. The rule keeps the measured margin and
+leaves that skew in reserve: at FF the late arrival at the ``clk`` pin of
+any slice must stay less than 69 ps after the early arrival at the ``clk``
+pin of either neighbour. The southward hold margin (+96.0 ps) and setup
+leave more room.
 
 6 Port budgets and resets
 =========================
@@ -402,10 +406,10 @@ sample the pin low and high (Equalizer slice interface, section 9.1).
 =============  ======================================  ========================
 Pin            Enters reset                            Leaves reset
 =============  ======================================  ========================
-``rst_n``      ``reg_ack`` low from ``clk_reg`` edge   ``clk_reg`` side from
-               ``g + 2``, compute registers cleared    edge ``h + 2``, compute
-               from ``clk`` edge ``e + 18``            side from ``clk`` edge
-                                                       ``f + 2``
+``rst_n``      ``reg_ack`` low and ``reg_rdata`` zero  ``clk_reg`` side from
+               from ``clk_reg`` edge ``g + 2``,        edge ``h + 2``, compute
+               compute registers cleared from          side from ``clk`` edge
+               ``clk`` edge ``e + 18``                 ``f + 2``
 ``rst_reg_n``  request flop, ``reg_ack`` and           from ``clk_reg`` edge
                ``reg_rdata`` cleared from ``clk_reg``  ``h + 2``
                edge ``g + 2``
@@ -453,10 +457,11 @@ register there would delay the tokens without lowering their count, and the
 slices beyond it would then no longer count down to the same cycle. The
 route's delay, the two slices' port arcs from their views and the skew
 between their ``clk`` pins must fit one ``clk`` period of the grade with the
-30 ps uncertainty. At a seam these paths leave +466.4 ps of setup slack at SS
-at 1.0 GHz (section 5.3), which is the room left for the route and the
-skew. Their hold
-follows the rule of section 5.3. Slices of one polarization must receive
+30 ps uncertainty. At a seam the worst of these paths leaves +455.0 ps of
+setup slack at SS at 1.1 GHz and +547.0 ps at 1.0 GHz (section 5.3, the
+southward sums), which is the room left for the route's delay and the skew
+between the two ``clk`` pins at that grade. Their hold follows the rule of
+section 5.3. Slices of one polarization must receive
 their block starts in the same cycle so that they swap on the same block.
 
 8 Software
@@ -492,10 +497,10 @@ lie within 10 ps of the extracted slice at each grade.
 The setup, hold and clock tree arcs of the two models are the same. The early
 model's clock-to-output arcs are the late ones moved by the difference of the
 early and late arrival at each output, since a model holds one arc an edge
-and the two arrivals differ by 7 to 32 ps at SS. Against the extracted slice
-of run R14 the clock-to-output arcs agree within 0.71 ps at SS, 0.68 ps at TT
-and 0.69 ps at FF, and the setup and hold arcs within 0.01 ps, as measured by
-``make check-views``. The models are written without derates, output loads
+and the two arrivals differ by 8 to 22 ps at SS. Against the extracted slice
+of run R22 the clock-to-output arcs agree within 0.68 ps at SS, 0.65 ps at TT
+and 0.65 ps at FF, and the setup and hold arcs within 0.01 ps, at both
+grades, as measured by ``make check-views``. The models are written without derates, output loads
 or input drivers, so the top applies its own OCV and its real loads and
 drivers to them.
 
@@ -561,58 +566,66 @@ procedure, sets a variable or names a reference pin. The header of each file
 names the run and commit that it was made from and lists its reference
 registers.
 
-The folder of release 1.1 was assembled by run R14 at commit 1b6302a, which
-its ``MANIFEST`` names with a clean tree and the line ``release 1.1``. The
-reference arrivals of its SDC files are listed below in ps, early / late.
+The folder of release 2.1 was assembled by run R22 at commit 59964e6, which
+its ``MANIFEST`` names with a clean tree and the lines ``release 2.1`` and
+``base 2.0``. The reference arrivals of its SDC files are listed below in ps,
+early / late. They are the same in the files of both grades.
 
 =========  ======  ===================  ===================
 Mode       Corner  ``clk``              ``clk_reg``
 =========  ======  ===================  ===================
-``func``   SS      253.21 / 293.15      106.56 / 126.51
-``func``   TT      194.87 / 225.58       78.11 /  92.38
-``func``   FF      161.52 / 186.38       62.29 /  73.05
-``shift``  SS      255.55 / 296.18      105.28 / 124.85
-``shift``  TT      197.46 / 228.66       76.84 /  90.74
-``shift``  FF      163.87 / 189.61       61.02 /  71.44
+``func``   SS      227.97 / 264.23       90.36 / 107.25
+``func``   TT      181.72 / 212.04       68.03 /  80.20
+``func``   FF      158.91 / 182.75       56.72 /  66.25
+``shift``  SS      230.20 / 266.17       89.65 / 106.30
+``shift``  TT      185.24 / 213.80       67.32 /  79.26
+``shift``  FF      161.49 / 185.97       55.93 /  65.23
 =========  ======  ===================  ===================
 
 ``make check-handoff-sdc`` times the extracted slice under each hand-off file
 and under the project's constraints of the same grade, mode and corner, and
 requires the worst slack of every port group to agree within 1 ps. On the
-slice of run R14, at 1.0 GHz, all 114 group slacks of the two modes at SS, TT
-and FF agree within 0.01 ps.
+slice of run R22, all 114 group slacks of the two modes at SS, TT and FF
+agree within 0.01 ps at each grade.
 
 11 Open items
 =============
 
-The slice of run R14 is signed off, with ``SIGNOFF PASS`` on 30 checks. The
-test top built on it is not, since its full run ended ``SIGNOFF OPEN``. The
-open items of the sign-off record stand as listed below (run R14). All are
-faults of the sign-off command at a level whose registers all sit inside
-hardened slices, they read the same with sign-off 1.6d as before, and the
-test top's flat timing stands in for them.
+The slice of run R22 is signed off at both grades, with ``SIGNOFF PASS`` on
+29 checks in each run. The test top built on it is not: its full runs
+ended ``SIGNOFF OPEN`` at both grades, on the items listed below. The first
+three are faults of the sign-off command at a level whose registers all sit
+inside hardened slices. They read the same with sign-off 1.6d on run R22 as
+before, and the test top's flat timing stands in for them.
 
-===========================  ==================  ===================================
-Item                         Figure              Cause
-===========================  ==================  ===================================
-Test top, output setup,      -318.4 ps (SS),     The pair's port budgets count from
-``func`` at SS and TT        -105.7 ps (TT)      the ideal edge, because sign-off
-                                                 finds no register at the pair, so
-                                                 the slices' insertion reads as a
-                                                 miss.
-Test top, hold, ``func``     -193.6 ps (SS),     The same cause, at the pair's
-and ``shift`` at SS, TT      -161.6 ps (TT),     clocked inputs.
-and FF                       -145.2 ps (FF),
-                             in each mode
-Test top, parasitics at SS,  81 seam nets        The seam nets are joined by
-TT and FF                                        abutment and have no wire, which
-                                                 reads as unextracted. The routing
-                                                 check finds no open.
-===========================  ==================  ===================================
+===========================  ====================  ===================================
+Item                         Figure                Cause
+===========================  ====================  ===================================
+Test top, output setup,      -181.0 ps (SS),       The pair's port budgets count from
+``func``                     -22.6 ps (TT) at      the ideal edge, because sign-off
+                             1.1 GHz, -135.0 ps    finds no register at the pair, so
+                             (SS) at 1.0 GHz       the slices' insertion reads as a
+                                                   miss.
+Test top, hold, ``func``     -174.6 ps (SS),       The same cause, at the pair's
+and ``shift`` at SS, TT      -147.9 ps (TT),       clocked inputs.
+and FF                       -143.4 ps (FF), in
+                             each mode and grade
+Test top, parasitics at SS,  81 seam nets          The seam nets are joined by
+TT and FF                                          abutment and have no wire, which
+                                                   reads as unextracted. The routing
+                                                   check finds no open.
+Test top at 1.1 GHz,         9,919 bins differ     The test top's testbench applies a
+``test=end_north`` with its                        ``ROLE`` write in the cycle where
+coverage, mutation and                             it sees ``reg_ack``, while the
+gate-level runs                                    slice performs it 14 to 16 cycles
+                                                   earlier, as the interface allows.
+                                                   The run passes at 1.0 GHz.
+===========================  ====================  ===================================
 
-The test top's flat timing passes in both modes, with setup at SS of
-+9.9 ps in ``func`` (at the pair's ``scan_u0_out[0]``) and +350.9 ps in
-``shift``, and hold at FF of +4.8 ps in both (run R14). It counts the pair's
-port budgets from the slices' mean register arrival, 316.5 ps at SS. The
+The test top's flat timing passes in both modes at both grades. Setup at SS
+is +21.3 ps in ``func`` and +141.9 ps in ``shift`` at 1.1 GHz, and +105.5 ps
+and +233.9 ps at 1.0 GHz. Hold at FF is +17.2 ps in both modes (run R22). It
+counts the pair's port budgets from the slices' mean register arrival at the
+pair's ports, 288.0 ps for ``clk`` and 179.3 ps for ``clk_reg`` at SS. The
 views pass the comparison with the extracted slice at every corner
 (section 9).

@@ -222,6 +222,24 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 53,075
      - 6,677.8
+   * - R21, release 2.1 trial
+     - GDS, views, hand-off, test top, sign-off at both grades
+     - +21.2
+     - 0
+     - +17.0
+     - 0
+     - clean
+     - 55,244
+     - 6,891.7
+   * - R22, release 2.1
+     - GDS, views, hand-off, test top, sign-off at both grades, own checks
+     - +21.2
+     - 0
+     - +17.0
+     - 0
+     - clean
+     - 55,244
+     - 6,891.7
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -286,3 +304,9 @@ folder at commit 48c3320 and stopped after the slices' sign-off on one M3
 corner-spacing marker. R20 ran it again at commit 195d65e in the same build,
 which adds the DRC ECO stage. Their record is "Release 2.0, runs R19 and R20".
 
+
+R21 and R22 are release 2.1, the repaired chain and loop filter. R21 is a
+trial at commit 3635681 that built the slice, its hand-off folder and the
+test top, and signed both off at both grades. R22 is ``make signoff
+NUM_THREADS=8`` from an empty build folder at commit 59964e6, and its slice
+equals R21's. Their record is "Release 2.1, runs R21 and R22".

@@ -11,26 +11,47 @@ banks (`fakeram7_64x256`) are crossfaded over 16 blocks on each update, and a
 the downstream error. The chip arrays 64 slices in one chain; `cdeq_pair` is
 the test top of two slices abutted north to south.
 
-![cdeq_slice of release 2.0, closed at 908 ps (run R19)](runs/cdeq_slice_r19.png)
+![cdeq_slice of release 2.1 at 908 ps (run R22)](runs/cdeq_slice_r22.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the notes
 for the top-level owner in `doc/integration.rst`.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 195d65e, built by run R20 (run record "Release 2.0,
-runs R19 and R20"). It is release 1.2's slice, function and pins closed at
-a 908 ps compute clock, the 1.1 GHz grade, and signed off at 1.0 GHz as
-well on the same layout, so that one macro serves both grades of the array.
-Both grades have the same register map, latency, handshake and reset
-behaviour, and the same outline, pins, layers and seam pairing as release
-1.2. The hand-off folder `build/cdeq_slice/handoff` holds one GDS, LEF,
-netlist, SPEF and set of Liberty views, and an SDC for each grade, mode and
-corner (`cdeq_slice_1100_func_SS.sdc`, `cdeq_slice_1000_func_SS.sdc` and so
-on). Its manifest names release 2.0, its base (release 1.2) and both grades.
+Release 2.1 is commit 59964e6, built by run R22, `make signoff
+NUM_THREADS=8` from a clean checkout with an empty `build/` (run record
+"Release 2.1, runs R21 and R22"). It repairs three faults of release 2.0 in
+the chain and the loop filter, where logic that acted on the registered copy
+of a block start, wave or token used the register values and chain sums of
+the cycle after it (review table, rows P1 to P3):
 
-Verdicts of run R20 (full runs, each with `--record`):
+- A `ROLE` write switched the head's waves one cycle before the end's
+  tokens, and a `ROLE.end` clear in the cycle of the 64th block start stopped
+  that block's update.
+- A token on the south pins in the cycle of a `CONTROL.enable`, `BULK` or
+  `BASE` write was applied with, or copied, the new value.
+- The sum that leaves the end's hop in the cycle of an update's block start
+  was counted in that update instead of the next.
+
+Every register now takes effect from the pin cycle after the access, and
+that sum opens the next integration, as the specification states
+(sections 6.2 to 6.4). The slice testbench has a case for each fault, which
+fails on release 2.0's RTL and passes on release 2.1's. The chain and the loop
+filter change on purpose, and `make prove-equal` proves every other module
+equal to release 1.2's function. The macro's outline, pins, layers, seam
+pairing, register map, latency, handshake and grades are those of release
+2.0. The specification and the interface state the rules that a testbench
+needs which they had left out (launch cycle, residual at a launch,
+consistent chain, error sign, handshake bounds and others).
+
+The hand-off folder `build/cdeq_slice/handoff` holds one GDS, LEF, netlist,
+SPEF and set of Liberty views, and an SDC for each grade, mode and corner
+(`cdeq_slice_1100_func_SS.sdc`, `cdeq_slice_1000_func_SS.sdc` and so on).
+Its manifest names commit 59964e6 with a clean tree, release 2.1, base 2.0
+and both grades.
+
+Verdicts of run R22 (full runs, each with `--record`):
 
 | Level | Grade | Verdict |
 |---|---|---|
@@ -39,120 +60,118 @@ Verdicts of run R20 (full runs, each with `--record`):
 | `cdeq_pair_1100` | 1.1 GHz | SIGNOFF OPEN, 22 passed, open only on pending rows: the `tool:` rows of parasitics and slack, and the test top's `test=end_north` run with the coverage, mutation and gate-level runs that need it (below) |
 | `cdeq_pair` | 1.0 GHz | SIGNOFF OPEN, 26 passed, open only on the `tool:` rows of parasitics and slack |
 
-- Both grades of the slice are **signed off** in their full runs. The
-  `--release` runs of the four levels were started after the full runs and
-  had not finished when this record was written, so their verdicts are not
-  given here.
-- `make signoff` of R20 had not ended when this record was written: the
-  seam DRC of the test top was still running. Every other own check had
-  passed (Status).
-- R20 ran in the clone and build folder of R19, at the commit that adds the
-  DRC ECO stage, so it kept R19's stages up to the hold ECO. It is not a run
-  from an empty build folder at its commit (run record, section 1).
+- Both grades of the slice are **signed off**.
+- The test top is **not signed off** at either grade. Its `tool:` rows were
+  tried again with signoff 1.6d on run R21 and R22 and fail on the same
+  cause as since release 1.1: sign-off counts the port budgets of a top whose
+  registers all sit in hardened blocks from the ideal edge, and reads the 81
+  seam nets, joined by abutment without a wire, as unextracted. The flat
+  timing of the pair (`make pair-flat-timing`) stands in for them and passes
+  at both grades.
 - The test top's locked testbench fails `test=end_north` at 908 ps, because
   its model applies the `ROLE` write at the acknowledge and the slice
   performs it 15 cycles earlier, as the interface specification allows. The
   run passes at 1.0 GHz. It is listed in `signoff/pending`, so the 1.1 GHz
   test top is open on a row that is not a `tool:` row.
-
-What changed from release 1.2:
-
-- Release 1.2's patches are folded into the sources (commit 0927473), and
-  the ECO's stages left the project.
-- One set of mode constraints serves both grades: a grade file
-  (`constraints/cdeq_grade_1100.sdc` or `cdeq_grade_1000.sdc`) sets the
-  compute period, and the port budgets, crossing bounds and reset bounds are
-  shares of it (specification, section 9.2).
-- The layout is built at the 1.1 GHz grade: synthesis maps for 908 ps, the
-  layout stages time at 908 ps, and the outline is fixed at release 1.2's.
-  The clock tree is built of SLVT buffers, the layout stages hold
-  `test_mode` at 0, each scan chain ends beside its `scan_out` pin, the
-  post-route ECO times the nets it changes on estimates instead of their
-  stale extracted wire, and a DRC ECO stage reroutes the nets of one marker
-  that only sign-off's checks found. No RTL module changed
-  (`make prove-equal`).
-- Sign-off configurations `cdeq_slice_1100` and `cdeq_pair_1100` with the
-  grade's limits, each test top naming its own grade's slice run, and the
-  own checks at each grade where the grade matters.
-
+- `make signoff` of R22 ended with exit 0 in 100 minutes, every own check
+  passing (Status).
+- The `--release` runs of the four levels were started in the same clone
+  after `make signoff` ended, and had not ended when this record was
+  written.
 
 ## Targets and results
 
-The table gives each target of the specification against run R20, from the
+The table gives each target of the specification against run R22, from the
 sign-off reports of `cdeq_slice_1100` and `cdeq_slice` and the own checks.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | 1.1 GHz (908 ps) | 1.0 GHz |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV) | slack >= 0 | +22.5 ps (func), +204.4 ps (shift) | +114.5 ps (func), +296.4 ps (shift) |
-| Hold at FF | slack >= 0 | +14.4 ps, both modes | +14.4 ps, both modes |
-| Insertion delay at SS | at most 350 ps | 294.1 ps latest (`check_insertion`) | the same |
-| Clock slew at TT | at most 60 ps | 37.8 ps | the same |
-| Port-register skew | 50 ps `clk` (45.4 ps at 908 ps), 200 ps `clk_reg` | within both | within both |
-| SLVT share | at most 32% | 1.38% (`check_slvt`) | the same |
-| Cells | about 50,000 placed | 46,851 synthesized, 53,075 placed | the same |
-| Outline | release 1.2's, 198.72 x 99.36 um | 198.72 x 99.36 um, LEF pins equal to release 1.2's | the same |
-| Static IR drop, slice | 1.0% | 0.83% worst rail | 0.75% worst rail |
-| Static IR drop, test top | 1.0% | VDD 0.41%, VSS 0.57% | VDD 0.37%, VSS 0.52% |
-| Power | estimate | 82.99 mW a slice, 164.1 mW the pair | 75.46 mW a slice, 149.3 mW the pair |
+| Setup at SS (0.63 V, 100 C, 5% OCV) | slack >= 0 | +21.2 ps (func), +177.1 ps (shift) | +113.2 ps (func), +269.1 ps (shift) |
+| Hold at FF | slack >= 0 | +17.0 ps, both modes | +17.0 ps, both modes |
+| Insertion delay at SS | at most 350 ps | 290.7 ps latest (`check_insertion`) | the same |
+| Clock slew at TT | at most 60 ps | 40.6 ps | the same |
+| Port-register skew at SS | 50 ps `clk` (45.4 ps at 908 ps), 200 ps `clk_reg` | 26.8 ps, 30.9 ps | the same |
+| SLVT share | at most 32% | 1.25% (`check_slvt`) | the same |
+| Cells | about 50,000 placed | 49,132 synthesized, 55,244 placed | the same |
+| Outline | release 1.2's, 198.72 x 99.36 um | 198.72 x 99.36 um, LEF pins equal to release 2.0's | the same |
+| Static IR drop, slice | 1.0% | VDD 0.85%, VSS 0.70% | VDD 0.77%, VSS 0.63% |
+| Static IR drop, test top | 1.0% | VDD 0.41%, VSS 0.58% | VDD 0.37%, VSS 0.53% |
+| Power | estimate | 83.76 mW a slice, 168.1 mW the pair | 76.16 mW a slice, 152.9 mW the pair |
 | DRC and LVS | no class beyond a stock block's | pass | pass |
-| Liberty against the extracted macro | within 10 ps | within 0.70 ps at SS, TT and FF | the same |
+| Liberty against the extracted macro | within 10 ps | within 0.68 ps at SS, TT and FF | the same |
 | Hand-off SDC against the project's | within 1 ps a port group | 114 group slacks within 1 ps | 114 group slacks within 1 ps |
-| Pair flat timing | met in every mode | func +22.5 / +14.4 ps, shift +171.9 / +14.4 ps (setup SS / hold FF) | func +96.3 / +14.4 ps, shift +263.9 / +14.4 ps |
+| Pair flat timing | met in every mode | func +21.3 / +17.2 ps, shift +141.9 / +17.2 ps (setup SS / hold FF) | func +105.5 / +17.2 ps, shift +233.9 / +17.2 ps |
 | Bin throughput, hops | 8 bins a cycle, 3 cycles | 8, 3 / 3 | 8, 3 / 3 |
-
 
 ## Status
 
-The own checks of run R20 are listed below. Each one's planted fault is a
+The own checks of run R22 are listed below. Each one's planted fault is a
 `[[fault]]` of the sign-off configurations of its level at both grades.
 
-| Check | Result on run R20 |
+| Check | Result on run R22 |
 |---|---|
 | Four-state reset simulation | pass |
-| Scan shift through every chain | pass, 8 of 8 chains (667 or 668 flops, 77 on `clk_reg`) |
+| Scan shift through every chain | pass, 8 of 8 chains (677 or 678 flops, 77 on `clk_reg`) |
 | Floorplan and scan targets | 0 of 55 items failed |
-| Spare cells | pass, 58 clusters, 2.30% of the cell area |
-| Liberty views, at each grade | pass at SS, TT and FF |
+| Spare cells | pass, 58 clusters, 2.23% of the cell area |
+| Liberty views, at each grade | pass at SS, TT and FF, within 0.68 ps |
 | Hand-off SDC, at each grade | pass, 114 group slacks within 1 ps |
-| SLVT share, insertion | 1.38%, 294.1 ps |
+| SLVT share, insertion | 1.25%, 290.7 ps |
 | Delay-buffer reads | pass, 3 of 3 runs |
-| Proof of changed modules | pass, 0 modules changed against commit 0927473 |
+| Proof of equal function | pass, 0 modules changed against commit 0927473 besides `cdeq_chain` and `cdeq_loop_filter`, changed on purpose |
 | Test top's flat timing, at each grade | pass in both modes |
-| Test top's seam DRC | still running when this record was written, not judged |
+| Test top's seam DRC | pass, every marker of the seam band repeats in a half strip |
 
 Weaknesses that stay open:
 
 - The 1.1 GHz test top is open on `test=end_north` of the locked testbench,
   a case that the testbench can't judge at 908 ps (run record "Release 2.0,
-  runs R19 and R20", section 6). At 1.0 GHz the same run passes with one
-  cycle to spare.
+  runs R19 and R20", section 6). At 1.0 GHz the same run passes.
 - The test top is not signed off at either grade: its `tool:` rows of
-  parasitics and slack stay, tried again with signoff 1.6d on the same
-  cause as at release 1.1. The flat timing stands in for them.
-- The `--release` runs and the seam DRC of release 2.0 were not finished.
-- The DRC ECO stage reroutes a typed list of nets taken from sign-off's
-  report, not markers that the flow finds itself.
+  parasitics and slack stay, and the flat timing stands in for them.
+- The slice testbench's model accepts the end's launch within a window after
+  a write that enables it, so that cycle is not checked exactly (run record
+  "Release 2.1, runs R21 and R22", section 8).
 - Mutant 15 survives and is caught by `make dbuf-reads`. T1 is documented,
   not prevented.
-- The test tops type the slice's power of run R18, not R20's (82.99 and
-  75.46 mW against 81.8 and 74.4).
-
+- The DRC ECO stage of release 2.0 reroutes a typed list of nets taken from
+  sign-off's report, not markers that the flow finds itself.
 
 ## Earlier releases
 
 Sign-off's `lock` compares the project with the locked testbench and limits
-kept beside the project's folder. Those now hold release 2.0's testbench and
-the 1.1 GHz grade's limits, which the older commits do not have, so an older
-release is rebuilt in a clone outside the project's folder, where `lock` has
-nothing to compare:
+kept beside the project's folder. Those hold the 1.1 GHz grade's limits,
+which releases 1.0 to 1.2 do not have, so an older release is rebuilt in a
+clone outside the project's folder, where `lock` has nothing to compare:
 
     git clone <repository> /tmp/cdeq-1.2 && cd /tmp/cdeq-1.2
     git checkout fd3cc26 && mkdir -p build && make signoff NUM_THREADS=8
 
-with `git checkout 3d75750` and `make signoff NUM_THREADS=8 RELEASE=1.1` for
-release 1.1, and `git checkout b3fc809` and `make signoff NUM_THREADS=8` for
-release 1.0.
+with `git checkout 195d65e` for release 2.0, `git checkout 3d75750` and
+`make signoff NUM_THREADS=8 RELEASE=1.1` for release 1.1, and
+`git checkout b3fc809` and `make signoff NUM_THREADS=8` for release 1.0.
+
+### Release 2.0
+
+Release 2.0 is commit 195d65e, built by run R20 (run record "Release 2.0,
+runs R19 and R20"). It is release 1.2's function closed at the 1.1 GHz
+grade's 908 ps and signed off at 1.0 GHz on the same layout: synthesis and
+the layout stages at 908 ps, one set of mode constraints with a grade file
+for the period, the outline fixed at release 1.2's, an SLVT clock tree, and
+the configurations `cdeq_slice_1100` and `cdeq_pair_1100`. Both slice grades
+ended SIGNOFF PASS with 29 checks (908 ps: setup +22.5 ps, hold +14.4 ps),
+and both test tops were open on pending rows only. R20 ran in the clone and
+build folder of R19 and kept R19's stages up to the hold ECO, so it was not
+a run from an empty build folder, and its seam DRC and `--release` runs had
+not ended when it was recorded.
+
+Release 2.0 also ran a DRC ECO stage on the routed block, `flow/drc_eco.tcl`
+with the net list `flow/drc_eco_nets.txt`, which routed again the two nets of
+one M3 corner-spacing marker that sign-off found on run R19 and the router's
+own check had passed. Both files stay in the tree. The stage is outside the
+build and CI from release 2.1, whose layout has other nets and no such
+marker, and it runs as part of `make signoff` at commit 195d65e only.
 
 ### Release 1.2
 
@@ -161,7 +180,7 @@ run R16"). It added register 13, `SATURATION` (interface specification,
 section 6), as a metal-only engineering change on release 1.1's routed
 database, with 31 spare cells and 75 rerouted nets. Its slice was signed off
 (SIGNOFF PASS, 31 checks, full and `--release` runs); its test top was open
-only on the `tool:` rows of parasitics and slack. Release 2.0 folds its
+only on the `tool:` rows of parasitics and slack. Release 2.0 folded its
 patches into the sources, and the ECO's stages left the project with that
 fold (commit 0927473).
 
@@ -231,8 +250,8 @@ generated file.
 | `make pair-gds` | the test top, built from the slice's hand-off folder (`PAIR_SLICE`), to `build/cdeq_pair/final.gds` |
 | `make own-checks GRADE=1100` | the slice's own checks on a finished build; `GRADE` (1100 or 1000) selects the grade of the view, insertion and hand-off SDC checks and never the layout |
 | `make pair-flat-timing GRADE=1000`, `make seam-drc` | the test top's flat timing at the grade's period, and its seam DRC |
-| `make prove-equal` | every RTL module changed since release 1.2's function was folded into the sources (commit 0927473) proven equal to it at its ports, cycle for cycle from reset |
-| `make signoff` | release 2.0 from a clean checkout: the slice to its hand-off folder, the test top from that folder, `signoff run` of all four configurations with `--record`, and every own check at each grade |
+| `make prove-equal` | every RTL module changed since release 1.2's function was folded into the sources (commit 0927473) proven equal to it at its ports, cycle for cycle from reset, except the modules changed on purpose (`PROVE_INTENDED`: `cdeq_chain`, `cdeq_loop_filter`), which must differ |
+| `make signoff` | release 2.1 from a clean checkout: the slice to its hand-off folder, the test top from that folder, `signoff run` of all four configurations with `--record`, and every own check at each grade |
 | `make worst-paths GRADE=1100` | the worst setup and hold paths of each mode at the grade |
 
 Stages run with `NUM_THREADS=8`, and results repeat exactly only at a fixed
