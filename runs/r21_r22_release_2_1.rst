@@ -47,9 +47,15 @@ open on ``test=end_north`` of its locked testbench, with the coverage,
 mutation and gate-level runs that need it, for the cause given in the
 record of release 2.0, section 6. The run still passes at 1.0 GHz.
 
-The ``--release`` runs of the four levels were started in the same clone
-after ``make signoff`` ended, and had not ended when this record was
-written.
+The ``--release`` runs were made in the same clone after ``make signoff``
+ended. ``cdeq_slice_1100`` and ``cdeq_slice`` each ended ``SIGNOFF PASS``
+with 30 checks passed: all 13 faults of the own checks were planted and
+caught, and the record equalled R22's figures. The test tops' release runs take no pending list
+and ended ``SIGNOFF FAIL`` on their pending items alone. ``cdeq_pair``
+passed 28 checks and failed parasitics and slack. ``cdeq_pair_1100`` passed
+24 and failed those and the bench, coverage, mutation and gate-level runs of
+``test=end_north``. Both planted and caught their two faults, and their
+records equalled R22's figures.
 
 3 Release 2.0 against release 2.1
 =================================

@@ -75,9 +75,15 @@ Verdicts of run R22 (full runs, each with `--record`):
   test top is open on a row that is not a `tool:` row.
 - `make signoff` of R22 ended with exit 0 in 100 minutes, every own check
   passing (Status).
-- The `--release` runs of the four levels were started in the same clone
-  after `make signoff` ended, and had not ended when this record was
-  written.
+- The `--release` runs were made in the same clone after `make signoff`
+  ended. Both slice grades ended SIGNOFF PASS with 30 checks, each planting
+  the 13 faults of its own checks and catching every one, with the record
+  equal to R22's figures. The test tops' release runs, which take no
+  pending list, ended SIGNOFF FAIL on their pending items alone:
+  `cdeq_pair` with 28 passed, failing parasitics and slack, and
+  `cdeq_pair_1100` with 24 passed, failing those and the bench, coverage,
+  mutation and gate-level runs of `test=end_north`. Both caught their two
+  planted faults.
 
 ## Targets and results
 
