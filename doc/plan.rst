@@ -450,7 +450,7 @@ following hold:
   after its update's block start and a queued commit from the second cycle
   after its command was performed,
 * the end was configured in cycle ``T - 1``,
-* it was not busy in cycles ``T - 64`` to ``T - 1``,
+* it was not busy in cycles ``T - 65`` to ``T - 2``,
 * at least 2,111 cycles have passed since its compute reset ended, counted
   from the cycle that ``clk`` edge ``f + 2`` ends (interface, section 9.1),
 * at least 2,175 cycles have passed since its previous launch, counted
