@@ -41,6 +41,7 @@ module cdeq_loop_filter (
   logic [40:0] integrator_wide;
   logic [5:0]  block_count;
   logic        role_end_sampled;
+  logic [5:0]  gain_sampled;
   logic        sum_sampled_valid;
   logic [31:0] sum_sampled;
   logic        update;
@@ -59,6 +60,7 @@ module cdeq_loop_filter (
   logic        periodic_due;
 
   logic        commit_queued;
+  logic        commit_busy_sampled;
   logic [3:0]  commit_number;
   logic [9:0]  commit_flight;
   logic        accept;
@@ -83,13 +85,18 @@ module cdeq_loop_filter (
     end
   end
 
-  // Role and sum of the pin cycle that the registered block start stands for
+  // Registers, state and sum of the pin cycle that a registered block start
+  // or command pulse stands for
   always_ff @(posedge clk) begin
     if (rst) begin
       role_end_sampled <= 1'b0;
+      gain_sampled <= '0;
+      commit_busy_sampled <= 1'b0;
       sum_sampled_valid <= 1'b0;
     end else begin
       role_end_sampled <= role_end;
+      gain_sampled <= gain;
+      commit_busy_sampled <= commit_busy;
       sum_sampled_valid <= role_end & sum_valid;
     end
   end
@@ -121,8 +128,8 @@ module cdeq_loop_filter (
   // ==========================================================================
 
   // Rounding bias, one less for negative values so ties go away from zero
-  assign half = (gain == 6'd0) ? 42'd0 : (42'd1 << (gain - 6'd1));
-  assign below = (gain == 6'd0) ? 42'd0 : ~({42{1'b1}} << (gain - 6'd1));
+  assign half = (gain_sampled == 6'd0) ? 42'd0 : (42'd1 << (gain_sampled - 6'd1));
+  assign below = (gain_sampled == 6'd0) ? 42'd0 : ~({42{1'b1}} << (gain_sampled - 6'd1));
   assign addend = integrator[39] ? below : half;
 
   always_ff @(posedge clk) begin
@@ -136,7 +143,7 @@ module cdeq_loop_filter (
   always_ff @(posedge clk) begin
     if (update) begin
       biased <= {{2{integrator[39]}}, integrator} + addend;
-      biased_gain <= gain;
+      biased_gain <= gain_sampled;
     end
   end
 
@@ -178,7 +185,7 @@ module cdeq_loop_filter (
   // ==========================================================================
 
   assign commit_busy = commit_queued | (commit_flight != 10'd0);
-  assign accept = commit_command & role_end & ~commit_busy;
+  assign accept = commit_command & role_end_sampled & ~commit_busy_sampled;
 
   // Idle cycles before the current one
   always_ff @(posedge clk) begin
