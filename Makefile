@@ -170,9 +170,9 @@ ci: $(BUILD_DIR)/5_spares.odb
 	$(MAKE) pair-ci-early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_spares.odb
 
-# make signoff builds release 2.1
+# make signoff builds release 2.2
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-RELEASE ?= 2.1
+RELEASE ?= 2.2
 endif
 # Nested makes keep the release, or the test top's make would write the
 # slice's manifest again without it
@@ -215,7 +215,7 @@ own-check-faults: $(BUILD_DIR)/5_stitch.odb
 	! scripts/dbuf_reads.sh --fault
 	$(MAKE) own-check-faults-more
 
-# Release 2.1 from a clean checkout: the slice to its hand-off folder at the
+# Release 2.2 from a clean checkout: the slice to its hand-off folder at the
 # 1.1 GHz grade, and that one layout signed off at both grades. The test top
 # is built once from the hand-off folder and signed off at both grades, each
 # configuration against its own grade's slice run. Then the own checks, those

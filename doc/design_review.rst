@@ -466,12 +466,13 @@ listed below.
 5 Findings on pin-cycle timing
 ==============================
 
-Three faults of one cause were found by simulation at the ports of the slice
-of release 2.0 at both grades. Logic that acts on the registered copy of a
-pin event (a block start, a wave or a token) used the register values and
-the chain outputs of the cycle after that event. They are repaired in
-release 2.1, and each case fails on release 2.0's RTL in the testbench run
-named below.
+Five faults of one cause were found by simulation at the ports of the
+slice, P1 to P3 in release 2.0 and P4 and P5 in release 2.1, at both grades.
+Logic that acts on the registered copy of a pin event (a block start, a wave,
+a token or the command pulse of a register access) used the register values,
+state and chain outputs of the cycle after that event. P1 to P3 are repaired
+in release 2.1 and P4 and P5 in release 2.2. Each case fails on the RTL of
+the release before its repair in the testbench run named below.
 
 .. list-table::
    :header-rows: 1
@@ -515,3 +516,21 @@ named below.
        the sum of the block start's own cycle (spec 6.4).
      - bench: launch (one wave leaving in the update's cycle, the first
        token carrying 0).
+   * - P4
+     - A ``GAIN`` write performed in the cycle of an update's block start
+       was used by that update, one update early, against interface 6 and
+       spec 6.4.
+     - low
+     - The update takes the gain of its block start's pin cycle, one
+       register behind the gain register (spec 6.4).
+     - bench: regport+saturation (``GAIN`` written in the block-start cycle of an
+       update and in the cycle before it).
+   * - P5
+     - A ``COMMAND`` performed in the last cycle of ``commit_busy``, 1,022
+       cycles after the launch, was accepted and queued a commit, against
+       interface 8.4.
+     - low
+     - The command pulse is judged on ``commit_busy`` and ``ROLE.end`` of
+       the access cycle, one register behind (interface 8.4).
+     - bench: commit (``COMMAND`` performed 1,022 and 1,023 cycles after the
+       launch).

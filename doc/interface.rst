@@ -288,7 +288,7 @@ Register        Used from
 ==============  ===============================================================
 ``BULK``        the next token that copies the pending registers
 ``BASE``        the next token that copies the pending registers
-``GAIN``        the next update of the loop filter
+``GAIN``        the next update whose block start follows the access
 ``DELAY``       the next window that opens
 ``ROLE``        the cycle after the access
 ``CONTROL``     the cycle after the access, for tokens received from then on
@@ -364,7 +364,7 @@ regenerates for the full target and swaps without a crossfade.
 ------------------------------------------------
 
 A write of 1 to ``COMMAND.commit`` of the end is accepted when
-``commit_busy`` is 0. It queues one commit and sets ``commit_busy``, which a
+``commit_busy`` is 0 in the cycle in which the access is performed. It queues one commit and sets ``commit_busy``, which a
 read performed after the write returns as 1. While ``commit_busy`` is 1 a
 further command is acknowledged and ignored, and no second commit is queued.
 ``commit_busy`` returns to 0 1,023 cycles after the launch that served the

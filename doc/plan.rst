@@ -431,7 +431,9 @@ clears the integrator and marks a periodic token due. A sum that leaves the
 hop in the same cycle goes into the cleared integrator. The residual of an
 update whose block start is on the pins in cycle ``b`` is registered by the
 edge that ends cycle ``b + 3``. The gain ``g`` is 0 to
-63, and a new gain is used from the next update. One update period is 64
+63. A new gain is used from the first update whose block start is on the
+pins after the cycle in which its write was performed, so a write performed
+in cycle ``b`` takes effect one update later. One update period is 64
 blocks (4,096 cycles for contiguous blocks), and 64 sums of at most 2^31 fit
 the integrator.
 

@@ -134,7 +134,7 @@ $(eval $(call stage_stamp,$(STAMP_DIR)/handoff_sdc,$(firstword $(HANDOFF_SDC_FIL
 # SDCs stay out of the folder, since they need the sign-off procedures of
 # this machine.
 RELEASE      ?=
-BASE_RELEASE ?= 2.0
+BASE_RELEASE ?= 2.1
 
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_early.lib)

@@ -67,8 +67,8 @@ reason = "the test bypass hands each reset pin to the slice's registers directly
 [power]
 workload = "test=workload"
 # The slice's power, which its Liberty lacks: its sign-off figure at this
-# grade on the trial build of the layout (run R21, 83.76 mW)
-macro_mw.cdeq_slice = 83.8
+# grade on the trial build of the layout (run R23, 83.90 mW)
+macro_mw.cdeq_slice = 83.9
 sources.VDD = [
   ["M9", 14.04, 4.72], ["M9", 14.04, 7.22], ["M9", 14.04, 9.72],
   ["M9", 14.04, 12.22], ["M9", 14.04, 14.72], ["M9", 57.24, 4.72],
