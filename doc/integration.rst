@@ -38,11 +38,11 @@ Grade    ``clk``   Constraints                              Liberty models
 The abstract, layout, netlist, parasitics and Liberty models are the same
 files at both grades (section 9).
 
-Measured figures come from run R22, release 2.1, which is ``make signoff``
-from a clean checkout at commit 59964e6 with an empty build folder. R22
+Measured figures come from run R24, release 2.2, which is ``make signoff``
+from a clean checkout at commit RELCOMMIT with an empty build folder. R24
 builds the slice and its hand-off folder at the 1.1 GHz grade, then the test
 top ``cdeq_pair`` from that folder alone, and signs both off at both grades.
-Figures that sign-off does not report were measured on R22's databases in
+Figures that sign-off does not report were measured on R24's databases in
 OpenROAD, one session a corner. A figure is given for each grade where the
 grade changes it. Figures that rest on the typical-only SRAM views are marked
 as estimates.
@@ -83,7 +83,7 @@ north or south edge, 81 on each. They run from x = 10 um eastward on M5
 tracks clear of the M5 supply straps, 0.384 um apart, with a wider step where
 a strap passes. Every north pin has its partner on the south edge at the same
 offset, layer and width, so ``chain_s_*`` of one slice lands on ``chain_n_*``
-of the slice below. The table below gives the pins of the abstract of run R22
+of the slice below. The table below gives the pins of the abstract of run R24
 by bus, as runs of evenly spaced pins. Offsets are pin centres from the
 slice's west edge.
 
@@ -104,7 +104,7 @@ Sign-off's DRC of the test top runs the platform's deck on a random draw of
 windows along the seam. ``make seam-drc`` covers the whole seam. It runs the
 same deck on a strip one window high on each side of the seam and on the
 strip's two halves, and fails on any marker of the strip that neither half
-repeats, which only the abutment can cause. On the test top of run R22 it
+repeats, which only the abutment can cause. On the test top of run R24 it
 passed, every marker of the seam band being repeated in a half strip.
 
 3 Routing over the slice
@@ -131,7 +131,7 @@ M9        everything outside the supply pins    nothing
 
 The reserved tracks are every third M7 track, evenly interleaved, and they
 line up through a column and across columns whose origins keep the 8.64 um
-grid. The final DEF of run R22 has no M7 wire or via on them and none in the
+grid. The final DEF of run R24 has no M7 wire or via on them and none in the
 seam strips, and the abstract leaves them open from edge to edge, so the top
 can carry M7 nets across the seams of a column. The test top uses M8 and
 M9 over the slices for its own grid (Equalizer slice specification,
@@ -173,22 +173,22 @@ specification, section 12.5). The shares are the same at both grades. At
 1.0 GHz the analysis assumes 5.0 mW for each ``fakeram7_64x256`` and 3.0 mW
 for each ``fakeregfile_128x64``, and at 1.1 GHz 5.5 mW and 3.3 mW, since the
 SRAM power scales with the clock. The drops that sign-off measured on run
-R22 are given below.
+R24 are given below.
 
 =========================  ======  =======  =====  =====
 Level                      Share   Grade    VDD    VSS
 =========================  ======  =======  =====  =====
-Slice, from its M9 pins    1.0%    1.1 GHz  0.85%  0.70%
-Slice, from its M9 pins    1.0%    1.0 GHz  0.77%  0.63%
+Slice, from its M9 pins    1.0%    1.1 GHz  0.83%  0.80%
+Slice, from its M9 pins    1.0%    1.0 GHz  0.75%  0.73%
 Test top, from its bumps   1.0%    1.1 GHz  0.41%  0.58%
 Test top, from its bumps   1.0%    1.0 GHz  0.37%  0.53%
 =========================  ======  =======  =====  =====
 
-The slice's sign-off reads 83.76 mW at 1.1 GHz and 76.16 mW at 1.0 GHz on
-run R22, estimates on the typical-only SRAM views. The test top's figures are
+The slice's sign-off reads 83.90 mW at 1.1 GHz and 76.29 mW at 1.0 GHz on
+run R24, estimates on the typical-only SRAM views. The test top's figures are
 estimates too, since sign-off applies each slice's power at one node near its
 centre, at the slice's figure of its grade from the trial build of the same
-layout, run R21 (83.8 and 76.2 mW). Its bumps are 12 um pads, each centred on
+layout, run R23 (83.9 and 76.3 mW). Its bumps are 12 um pads, each centred on
 one M9 strap of its net, with VDD and VSS alternating along every row and the
 rows 24.3 um apart through each slice's centre. A top that feeds a column
 must hold its own drop to the M9 pins within 1.0% with every slice drawing
@@ -203,24 +203,24 @@ its power at the grade's clock.
 ``clk`` (908 ps at 1.1 GHz, 1,000 ps at 1.0 GHz) and ``clk_reg`` (250 MHz,
 asynchronous to ``clk``) enter on the west edge, ``clk`` at its middle, with the resets and test controls near
 them. These pins are listed below. Each is 0.024 um wide and 0.24 um deep on
-M4, and its capacitance is read from the views of run R22.
+M4, and its capacitance is read from the views of run R24.
 
 =============  ===========  ==================================
 Pin            y centre um  Capacitance SS / TT / FF fF
 =============  ===========  ==================================
-``clk``        49.692       2.52 / 2.71 / 3.01
-``rst_n``      69.612       1.37 / 1.40 / 1.45
-``test_mode``  73.692       4.03 / 4.26 / 4.64
-``scan_en``    73.932       1.16 / 1.24 / 1.37
-``rst_reg_n``  74.172       1.43 / 1.46 / 1.51
-``clk_reg``    74.412       6.63 / 7.02 / 7.62
+``clk``        49.692       2.56 / 2.76 / 3.06
+``rst_n``      69.612       1.15 / 1.18 / 1.23
+``test_mode``  73.692       4.52 / 4.75 / 5.12
+``scan_en``    73.932       1.28 / 1.37 / 1.50
+``rst_reg_n``  74.172       1.05 / 1.09 / 1.13
+``clk_reg``    74.412       6.91 / 7.30 / 7.90
 =============  ===========  ==================================
 
 5.2 Insertion delay
 -------------------
 
 Every slice has the same clock tree. Its insertion delay was measured on the
-extracted slice of run R22 in OpenROAD, one session a corner, with the
+extracted slice of run R24 in OpenROAD, one session a corner, with the
 functional constraints and propagated clocks. The constraints drive each
 clock pin from a ``BUFx2_ASAP7_75t_R`` and derate by 5% (early 0.95, late
 1.05). The arrivals at the register clock pins are given below in ps. The
@@ -233,44 +233,44 @@ on the typical-only SRAM views and are estimates.
 Corner  Clock        Mean   Late,           Late,           Early,
                             registers       SRAMs           registers
 ======  ===========  =====  ==============  ==============  ==============
-SS      ``clk``      246.1  235.7 to 283.5  280.8 to 290.7  199.1 to 244.1
-TT      ``clk``      196.9  182.5 to 230.4  223.5 to 231.5  155.7 to 198.7
-FF      ``clk``      170.8  154.7 to 202.6  192.5 to 199.7  132.9 to 175.3
-SS      ``clk_reg``  126.1  105.5 to 171.0  none             89.1 to 142.9
-TT      ``clk_reg``   93.2   78.4 to 124.9  none             66.7 to 105.4
-FF      ``clk_reg``   76.2   64.3 to 101.0  none             55.3 to  86.1
+SS      ``clk``      242.0  232.8 to 278.4  281.6 to 286.4  196.9 to 240.0
+TT      ``clk``      192.7  179.4 to 226.3  223.1 to 230.1  153.1 to 195.2
+FF      ``clk``      166.6  151.4 to 199.1  191.6 to 201.4  130.2 to 172.2
+SS      ``clk_reg``  127.3  106.8 to 171.7  none             90.3 to 143.3
+TT      ``clk_reg``   94.1   79.2 to 125.4  none             67.5 to 105.8
+FF      ``clk_reg``   77.0   64.9 to 101.5  none             55.8 to  86.4
 ======  ===========  =====  ==============  ==============  ==============
 
-The ``clk`` tree has 4,861 register sinks and 6 SRAM sinks, and the
+The ``clk`` tree has 4,868 register sinks and 6 SRAM sinks, and the
 ``clk_reg`` tree 77 register sinks. The register sinks of ``clk`` include the
 116 spare flops of the 58 spare cell clusters (Equalizer slice specification,
 section 11.7), which count in the mean and the ranges like any other
-register. The latest arrival at SS is 290.7 ps, at an SRAM, against the
+register. The latest arrival at SS is 286.4 ps, at an SRAM, against the
 specification's 350 ps, a limit that holds at both grades. The latest at a
-register is 283.5 ps.
+register is 278.4 ps.
 
 The views carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, the same in the late and the
 early view of a corner. They are the earliest early and the latest late
 arrival over every register and SRAM clock pin, with an ideal edge at the pin
-and no derate. Measured that way on run R22, the arrivals agreed with the
+and no derate. Measured that way on run R24, the arrivals agreed with the
 arcs to 0.01 ps. The rise arcs are given below in ps, with the mean arrival
 for an ideal edge beside them. The maximum of ``clk`` ends on an SRAM clock
-pin at SS and TT, where it is an estimate, and on a register at FF.
+pin at every corner and is an estimate.
 
 ======  ===============  ===============  ====================
 Corner  ``clk``          ``clk_reg``      Mean, ideal edge
         min / max        min / max        ``clk`` / ``clk_reg``
 ======  ===============  ===============  ====================
-SS      198.0 / 262.4    64.1 / 128.5     232.8 /  93.8
-TT      156.1 / 210.9    51.1 /  96.9     188.0 /  72.4
-FF      134.1 / 186.1    44.7 /  80.9     164.4 /  61.7
+SS      195.4 / 258.0    64.3 / 127.9     228.4 /  93.8
+TT      153.3 / 209.5    51.2 /  96.6     183.7 /  72.6
+FF      131.2 / 184.9    44.8 /  80.9     160.1 /  62.0
 ======  ===============  ===============  ====================
 
 The insertion grows with the transition at the pin, which the scalar arcs do
-not model. At SS the mean of ``clk`` is 246.1 ps behind a ``BUFx2`` and
-232.8 ps behind an ideal edge, and that of ``clk_reg``, whose pin load is
-6.6 fF, 126.1 against 93.8 ps. The top must drive each clock pin with a strong
+not model. At SS the mean of ``clk`` is 242.0 ps behind a ``BUFx2`` and
+228.4 ps behind an ideal edge, and that of ``clk_reg``, whose pin load is
+6.9 fF, 127.3 against 93.8 ps. The top must drive each clock pin with a strong
 buffer close to it and confirm the result in flat timing.
 
 5.3 Balancing the top's tree
@@ -292,39 +292,39 @@ and the port budgets.
 The test top feeds both slices from one ``BUFx12f_ASAP7_75t_R`` root per clock,
 4 um from its west edge and halfway between the two pins, without a tree
 builder. Its arrivals at the slice pins after extraction are given below,
-late at SS and early at FF (run R22). The late arrivals of ``clk`` at FF are
-31.7 ps at ``u_north`` and 28.4 ps at ``u_south``.
+late at SS and early at FF (run R24). The late arrivals of ``clk`` at FF are
+31.8 ps at ``u_north`` and 28.5 ps at ``u_south``.
 
 =============  ===============  ===============
 Pin            ``u_north``      ``u_south``
 =============  ===============  ===============
-``clk``        53.5 / 27.4 ps   50.2 / 24.4 ps
-``clk_reg``    78.3 / 41.3 ps   76.8 / 40.1 ps
+``clk``        53.6 / 27.5 ps   50.3 / 24.5 ps
+``clk_reg``    78.8 / 41.7 ps   77.4 / 40.5 ps
 =============  ===============  ===============
 
 The worst chain paths across its seam in the flat timing of both slices'
-netlists and parasitics are given below for each grade (run R22,
+netlists and parasitics are given below for each grade (run R24,
 ``make pair-flat-timing``). Hold does not depend on the grade.
 
 =====================================  ===========  ===========  ==========
 Path                                   Setup, SS,   Setup, SS,   Hold, FF
                                        1.1 GHz      1.0 GHz
 =====================================  ===========  ===========  ==========
-``u_north`` sums south to ``u_south``  +455.0 ps    +547.0 ps    +96.0 ps
-``u_south`` tokens north to            +477.9 ps    +569.9 ps    +69.4 ps
+``u_north`` sums south to ``u_south``  +453.4 ps    +545.4 ps    +97.4 ps
+``u_south`` tokens north to            +484.8 ps    +576.8 ps    +70.2 ps
 ``u_north``
 =====================================  ===========  ===========  ==========
 
 These figures already hold the spread of the chain registers inside each
-slice. At FF the registers behind the chain inputs see ``clk`` 181.4 to
-190.1 ps late and those behind the chain outputs 158.2 to 165.0 ps early
-(run R22). The northward hold margin of 69.4 ps binds. It was measured with
+slice. At FF the registers behind the chain inputs see ``clk`` 180.0 to
+185.2 ps late and those behind the chain outputs 155.6 to 161.1 ps early
+(run R24). The northward hold margin of 70.2 ps binds. It was measured with
 the test top's own skew between the two pins at FF, the late arrival at
 ``u_north`` 7.3 ps after the early arrival at ``u_south``, so the margin with
-no skew between the pins is 76.7 ps. The rule keeps the measured margin and
+no skew between the pins is 77.5 ps. The rule keeps the measured margin and
 leaves that skew in reserve: at FF the late arrival at the ``clk`` pin of
-any slice must stay less than 69 ps after the early arrival at the ``clk``
-pin of either neighbour. The southward hold margin (+96.0 ps) and setup
+any slice must stay less than 70 ps after the early arrival at the ``clk``
+pin of either neighbour. The southward hold margin (+97.4 ps) and setup
 leave more room.
 
 6 Port budgets and resets
@@ -457,8 +457,8 @@ register there would delay the tokens without lowering their count, and the
 slices beyond it would then no longer count down to the same cycle. The
 route's delay, the two slices' port arcs from their views and the skew
 between their ``clk`` pins must fit one ``clk`` period of the grade with the
-30 ps uncertainty. At a seam the worst of these paths leaves +455.0 ps of
-setup slack at SS at 1.1 GHz and +547.0 ps at 1.0 GHz (section 5.3, the
+30 ps uncertainty. At a seam the worst of these paths leaves +453.4 ps of
+setup slack at SS at 1.1 GHz and +545.4 ps at 1.0 GHz (section 5.3, the
 southward sums), which is the room left for the route's delay and the skew
 between the two ``clk`` pins at that grade. Their hold follows the rule of
 section 5.3. Slices of one polarization must receive
@@ -497,9 +497,9 @@ lie within 10 ps of the extracted slice at each grade.
 The setup, hold and clock tree arcs of the two models are the same. The early
 model's clock-to-output arcs are the late ones moved by the difference of the
 early and late arrival at each output, since a model holds one arc an edge
-and the two arrivals differ by 8 to 22 ps at SS. Against the extracted slice
-of run R22 the clock-to-output arcs agree within 0.68 ps at SS, 0.65 ps at TT
-and 0.65 ps at FF, and the setup and hold arcs within 0.01 ps, at both
+and the two arrivals differ by 8 to 21 ps at SS. Against the extracted slice
+of run R24 the clock-to-output arcs agree within 0.72 ps at SS, 0.69 ps at TT
+and 0.70 ps at FF, and the setup and hold arcs within 0.01 ps, at both
 grades, as measured by ``make check-views``. The models are written without derates, output loads
 or input drivers, so the top applies its own OCV and its real loads and
 drivers to them.
@@ -566,49 +566,49 @@ procedure, sets a variable or names a reference pin. The header of each file
 names the run and commit that it was made from and lists its reference
 registers.
 
-The folder of release 2.1 was assembled by run R22 at commit 59964e6, which
-its ``MANIFEST`` names with a clean tree and the lines ``release 2.1`` and
+The folder of release 2.2 was assembled by run R24 at commit RELCOMMIT, which
+its ``MANIFEST`` names with a clean tree and the lines ``release 2.2`` and
 ``base 2.0``. The reference arrivals of its SDC files are listed below in ps,
 early / late. They are the same in the files of both grades.
 
 =========  ======  ===================  ===================
 Mode       Corner  ``clk``              ``clk_reg``
 =========  ======  ===================  ===================
-``func``   SS      227.97 / 264.23       90.36 / 107.25
-``func``   TT      181.72 / 212.04       68.03 /  80.20
-``func``   FF      158.91 / 182.75       56.72 /  66.25
-``shift``  SS      230.20 / 266.17       89.65 / 106.30
-``shift``  TT      185.24 / 213.80       67.32 /  79.26
-``shift``  FF      161.49 / 185.97       55.93 /  65.23
+``func``   SS      222.45 / 261.57       92.09 / 109.31
+``func``   TT      179.23 / 206.25       69.44 /  81.96
+``func``   FF      155.09 / 178.13       57.99 /  67.83
+``shift``  SS      226.47 / 261.91       91.52 / 108.51
+``shift``  TT      181.46 / 209.42       68.82 /  81.10
+``shift``  FF      157.81 / 181.29       57.28 /  66.89
 =========  ======  ===================  ===================
 
 ``make check-handoff-sdc`` times the extracted slice under each hand-off file
 and under the project's constraints of the same grade, mode and corner, and
 requires the worst slack of every port group to agree within 1 ps. On the
-slice of run R22, all 114 group slacks of the two modes at SS, TT and FF
+slice of run R24, all 114 group slacks of the two modes at SS, TT and FF
 agree within 0.01 ps at each grade.
 
 11 Open items
 =============
 
-The slice of run R22 is signed off at both grades, with ``SIGNOFF PASS`` on
+The slice of run R24 is signed off at both grades, with ``SIGNOFF PASS`` on
 29 checks in each run. The test top built on it is not: its full runs
 ended ``SIGNOFF OPEN`` at both grades, on the items listed below. The first
 three are faults of the sign-off command at a level whose registers all sit
-inside hardened slices. They read the same with sign-off 1.6d on run R22 as
-before, and the test top's flat timing stands in for them.
+inside hardened slices. They have the same cause with sign-off 1.6d on run
+R24 as before, and the test top's flat timing stands in for them.
 
 ===========================  ====================  ===================================
 Item                         Figure                Cause
 ===========================  ====================  ===================================
-Test top, output setup,      -181.0 ps (SS),       The pair's port budgets count from
-``func``                     -22.6 ps (TT) at      the ideal edge, because sign-off
-                             1.1 GHz, -135.0 ps    finds no register at the pair, so
+Test top, output setup,      -213.2 ps (SS),       The pair's port budgets count from
+``func``                     -33.9 ps (TT) at      the ideal edge, because sign-off
+                             1.1 GHz, -167.2 ps    finds no register at the pair, so
                              (SS) at 1.0 GHz       the slices' insertion reads as a
                                                    miss.
-Test top, hold, ``func``     -174.6 ps (SS),       The same cause, at the pair's
-and ``shift`` at SS, TT      -147.9 ps (TT),       clocked inputs.
-and FF                       -143.4 ps (FF), in
+Test top, hold, ``func``     -172.2 ps (SS),       The same cause, at the pair's
+and ``shift`` at SS, TT      -142.8 ps (TT),       clocked inputs.
+and FF                       -139.6 ps (FF), in
                              each mode and grade
 Test top, parasitics at SS,  81 seam nets          The seam nets are joined by
 TT and FF                                          abutment and have no wire, which
@@ -623,9 +623,9 @@ gate-level runs                                    slice performs it 14 to 16 cy
 ===========================  ====================  ===================================
 
 The test top's flat timing passes in both modes at both grades. Setup at SS
-is +21.3 ps in ``func`` and +141.9 ps in ``shift`` at 1.1 GHz, and +105.5 ps
-and +233.9 ps at 1.0 GHz. Hold at FF is +17.2 ps in both modes (run R22). It
+is +29.4 ps in ``func`` and +159.8 ps in ``shift`` at 1.1 GHz, and +111.4 ps
+and +251.8 ps at 1.0 GHz. Hold at FF is +16.5 ps in both modes (run R24). It
 counts the pair's port budgets from the slices' mean register arrival at the
-pair's ports, 288.0 ps for ``clk`` and 179.3 ps for ``clk_reg`` at SS. The
+pair's ports, 283.8 ps for ``clk`` and 180.0 ps for ``clk_reg`` at SS. The
 views pass the comparison with the extracted slice at every corner
 (section 9).
