@@ -39,11 +39,14 @@ The abstract, layout, netlist, parasitics and Liberty models are the same
 files at both grades (section 9).
 
 Measured figures come from run R24, release 2.2, which is ``make signoff``
-from a clean checkout at commit RELCOMMIT with an empty build folder. R24
+from a clean checkout at commit 37533b6 with an empty build folder. R24
 builds the slice and its hand-off folder at the 1.1 GHz grade, then the test
 top ``cdeq_pair`` from that folder alone, and signs both off at both grades.
-Figures that sign-off does not report were measured on R24's databases in
-OpenROAD, one session a corner. A figure is given for each grade where the
+Figures that sign-off does not report were measured in OpenROAD, one session
+a corner, on the databases of the trial build R23 at commit f22f869. Its final
+database, GDS, netlists, views and abstract are the same files as R24's, and
+its parasitics and hand-off constraints differ only in their date and commit
+lines. A figure is given for each grade where the
 grade changes it. Figures that rest on the typical-only SRAM views are marked
 as estimates.
 
@@ -566,9 +569,9 @@ procedure, sets a variable or names a reference pin. The header of each file
 names the run and commit that it was made from and lists its reference
 registers.
 
-The folder of release 2.2 was assembled by run R24 at commit RELCOMMIT, which
+The folder of release 2.2 was assembled by run R24 at commit 37533b6, which
 its ``MANIFEST`` names with a clean tree and the lines ``release 2.2`` and
-``base 2.0``. The reference arrivals of its SDC files are listed below in ps,
+``base 2.1``. The reference arrivals of its SDC files are listed below in ps,
 early / late. They are the same in the files of both grades.
 
 =========  ======  ===================  ===================
