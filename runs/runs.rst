@@ -240,6 +240,24 @@ detailed route use extracted parasitics. The records give the details.
      - clean
      - 55,244
      - 6,891.7
+   * - R23, release 2.2 trial
+     - GDS, views, hand-off, test top, sign-off at both grades, own checks
+     - +29.4
+     - 0
+     - +16.4
+     - 0
+     - clean
+     - 55,272
+     - 6,905.1
+   * - R24, release 2.2
+     - GDS, views, hand-off, test top, sign-off at both grades, own checks
+     - +29.4
+     - 0
+     - +16.4
+     - 0
+     - clean
+     - 55,272
+     - 6,905.1
 
 R06 inset the rows one row from the seam and gave each SRAM its own clock
 tap; its sign-off run could not read the netlist because the tap buffers and
@@ -310,3 +328,9 @@ trial at commit 3635681 that built the slice, its hand-off folder and the
 test top, and signed both off at both grades. R22 is ``make signoff
 NUM_THREADS=8`` from an empty build folder at commit 59964e6, and its slice
 equals R21's. Their record is "Release 2.1, runs R21 and R22".
+
+R23 and R24 are release 2.2, the loop filter that takes the gain and
+``commit_busy`` of the access cycle. R23 is a trial at commit f22f869 that
+ran ``make signoff`` on release 2.1's testbench. R24 is ``make signoff
+NUM_THREADS=8`` from an empty build folder at commit 37533b6, and its slice
+equals R23's. Their record is "Release 2.2, runs R23 and R24".

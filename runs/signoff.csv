@@ -9,11 +9,11 @@ cdeq_pair,core_area_um2,46422.7
 cdeq_pair,die_area_um2,46656
 cdeq_pair,excepted_endpoints,16
 cdeq_pair,exceptions,8
-cdeq_pair,hold_slack_ns,-0.174619
+cdeq_pair,hold_slack_ns,-0.172173
 cdeq_pair,max_delays_ns,1
 cdeq_pair,period_ns,1
-cdeq_pair,power_mw,152.87
-cdeq_pair,setup_slack_ns,-0.135018
+cdeq_pair,power_mw,153.071
+cdeq_pair,setup_slack_ns,-0.167203
 cdeq_pair,synth_cells,0
 cdeq_pair,timed_endpoints,2222
 cdeq_pair,wire_length_um,9341.96
@@ -27,11 +27,11 @@ cdeq_pair_1100,core_area_um2,46422.7
 cdeq_pair_1100,die_area_um2,46656
 cdeq_pair_1100,excepted_endpoints,16
 cdeq_pair_1100,exceptions,8
-cdeq_pair_1100,hold_slack_ns,-0.174619
+cdeq_pair_1100,hold_slack_ns,-0.172173
 cdeq_pair_1100,max_delays_ns,0.908
 cdeq_pair_1100,period_ns,0.908
-cdeq_pair_1100,power_mw,168.116
-cdeq_pair_1100,setup_slack_ns,-0.181018
+cdeq_pair_1100,power_mw,168.318
+cdeq_pair_1100,setup_slack_ns,-0.213203
 cdeq_pair_1100,synth_cells,0
 cdeq_pair_1100,timed_endpoints,2222
 cdeq_pair_1100,wire_length_um,9341.96
@@ -57,36 +57,36 @@ cdeq_slice,bench_bins_per_cycle,8
 cdeq_slice,bench_cycles,23600
 cdeq_slice,bench_hop_north_cycles,3
 cdeq_slice,bench_hop_south_cycles,3
-cdeq_slice,cell_area_um2,6891.69
+cdeq_slice,cell_area_um2,6905.07
 cdeq_slice,core_area_um2,19637.5
 cdeq_slice,die_area_um2,19744.8
-cdeq_slice,excepted_endpoints,2350
+cdeq_slice,excepted_endpoints,2364
 cdeq_slice,exceptions,16
-cdeq_slice,hold_slack_ns,0.016963
+cdeq_slice,hold_slack_ns,0.016437
 cdeq_slice,max_delays_ns,1
 cdeq_slice,period_ns,1
-cdeq_slice,power_mw,76.1572
-cdeq_slice,setup_slack_ns,0.113239
-cdeq_slice,synth_cells,49132
-cdeq_slice,timed_endpoints,20906
-cdeq_slice,wire_length_um,241364
+cdeq_slice,power_mw,76.2866
+cdeq_slice,setup_slack_ns,0.121386
+cdeq_slice,synth_cells,48933
+cdeq_slice,timed_endpoints,20936
+cdeq_slice,wire_length_um,240608
 cdeq_slice_1100,bench_bins_per_cycle,8
 cdeq_slice_1100,bench_cycles,23632
 cdeq_slice_1100,bench_hop_north_cycles,3
 cdeq_slice_1100,bench_hop_south_cycles,3
-cdeq_slice_1100,cell_area_um2,6891.69
+cdeq_slice_1100,cell_area_um2,6905.07
 cdeq_slice_1100,core_area_um2,19637.5
 cdeq_slice_1100,die_area_um2,19744.8
-cdeq_slice_1100,excepted_endpoints,2350
+cdeq_slice_1100,excepted_endpoints,2364
 cdeq_slice_1100,exceptions,16
-cdeq_slice_1100,hold_slack_ns,0.016963
+cdeq_slice_1100,hold_slack_ns,0.016437
 cdeq_slice_1100,max_delays_ns,0.908
 cdeq_slice_1100,period_ns,0.908
-cdeq_slice_1100,power_mw,83.7562
-cdeq_slice_1100,setup_slack_ns,0.021239
-cdeq_slice_1100,synth_cells,49132
-cdeq_slice_1100,timed_endpoints,20906
-cdeq_slice_1100,wire_length_um,241364
+cdeq_slice_1100,power_mw,83.8985
+cdeq_slice_1100,setup_slack_ns,0.029386
+cdeq_slice_1100,synth_cells,48933
+cdeq_slice_1100,timed_endpoints,20936
+cdeq_slice_1100,wire_length_um,240608
 cdeq_slice_eco,bench_bins_per_cycle,8
 cdeq_slice_eco,bench_cycles,23600
 cdeq_slice_eco,bench_hop_north_cycles,3
